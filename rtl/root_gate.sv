@@ -1,0 +1,28 @@
+// the enable is registered beside the gate so that it settles early in the
+// cycle; the requester raises en_next one cycle before the clock is needed
+module root_gate (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic en_next,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  logic en_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      en_q <= 1'b0;
+    end else begin
+      en_q <= en_next;
+    end
+  end
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (en_q),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+endmodule
