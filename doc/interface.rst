@@ -46,9 +46,11 @@ Fire
 
 fire is sampled on every rising edge of adc_clk. Let S\ :sub:`1`, S\ :sub:`2`, ... be the rising edges of adc_clk that follow a rising edge of fire. A fire strobe is taken when fire is high at six consecutive samples, so a pulse shorter than 100 ns is ignored and one of 120 ns or longer is taken. After a strobe, the input re-arms once fire has been low at six consecutive samples. After the capture unit leaves reset, fire is armed only after it has been low at six consecutive samples, so a fire held high across the end of a reset is not a strobe.
 
-Each strobe marks one converter frame: the first frame whose first bit time is launched on or after edge S\ :sub:`10`. For a clean pulse that is high at S\ :sub:`1` to S\ :sub:`6`, the marked frame therefore starts on S\ :sub:`10` or S\ :sub:`11`. A fire edge that rises within 2 ns of an adc_clk rising edge may be seen one edge later.
+Each strobe marks one converter frame: the first frame whose first bit time is launched on or after edge S\ :sub:`10`. For a clean pulse that is high at S\ :sub:`1` to S\ :sub:`6`, the marked frame therefore starts on S\ :sub:`10` or S\ :sub:`11`. A fire transition less than 2 ns before an adc_clk rising edge may be seen one edge later.
 
-Every strobe taken counts toward the firing code, whether the firing is accepted or not. Strobes are not taken while the capture unit is in reset.
+Every strobe taken counts toward the firing code, whether the firing is accepted or not. Strobes are not taken while the capture unit is in reset (rst_n, CTRL.CORE_RST or CTRL.CAP_RST). The six low samples that arm fire after a reset are counted from at most three adc_clk cycles after the reset ends.
+
+A strobe is judged against the sequencer state, the registers and the commands when its marked frame reaches the core, between the end of the marked frame and 300 ns after it. A register write or command that completes inside that window may or may not apply to the strobe.
 
 Firing sequence
 ---------------
@@ -78,7 +80,7 @@ Acceptance
 
 A strobe is accepted only when all of the following hold. Otherwise it is dropped.
 
-- For code A the state is IDLE or WAIT_B. For code B the state is WAIT_B.
+- For code A the state is IDLE. For code B the state is WAIT_B.
 - CTRL.MBIST_EN is 0, MBIST is not running, and CTRL.ELEM_EN is not zero (for code A).
 - If a frame is streaming, the new gate's first line write comes at least 13.5 us after the stream's first word. The gate's first write is taken to come GATE_DELAY x 320 ns after the marked frame. A strobe whose margin is 13.6 us or more is accepted, one whose margin is under 13.4 us is dropped, and in between either may happen.
 
@@ -96,19 +98,21 @@ code A strobe dropped                     unchanged                   +1        
 code B strobe during A_RUN                IDLE (A firing abandoned)   +1           +1
 code B strobe dropped in WAIT_B           IDLE                        +1           +1
 code B strobe in IDLE                     IDLE                        +1           0
-code A strobe accepted in WAIT_B          A_RUN                       0            +1
+code B strobe in B_RUN or ESTIMATE        unchanged                   +1           0
 CMD.RESTART in A_RUN, WAIT_B or B_RUN     IDLE                        0            +1
-CTRL.CAP_RST set in A_RUN to ESTIMATE     IDLE                        0            +1
+CMD.RESTART in ESTIMATE                   unchanged                   0            0
+CTRL.CAP_RST set in A_RUN or WAIT_B       IDLE                        0            +1
+CTRL.CAP_RST set in B_RUN or ESTIMATE     IDLE                        0            +1
 ========================================= =========================== ============ ============
 
-A code B strobe in IDLE belongs to a pair that was already counted. CTRL.CORE_RST abandons a pair without counting it. A strobe during B_RUN or ESTIMATE is code A and is dropped, and the pair in progress still yields its frame.
+A code B strobe in IDLE, B_RUN or ESTIMATE belongs to a pair that was already counted when its code A strobe was dropped. CTRL.CORE_RST abandons a pair without counting it. A strobe during B_RUN or ESTIMATE is dropped, and the pair in progress still yields its frame. CMD.RESTART in ESTIMATE restarts only the code count, and the pair yields its frame.
 
 A firing
 ~~~~~~~~
 
 On an accepted strobe the part samples ELEM_EN, GATE_DELAY, NCO_FREQ, REF_A, REF_B and SHIFT for the pair when the strobe is code A, and uses those values for the A firing, the B firing and the frame. Register writes during a pair therefore take effect from the next accepted code A strobe. For the marked frame of each accepted strobe, the NCO phase and the decimators are cleared, so frame 0 of both firings of a pair is processed from the same state.
 
-The converter clock is counted from the marked frame. Decimated sample j covers frames 8j to 8j+7. Compressed sample j is formed from decimated samples j-T+1 to j. The gate holds compressed samples j = GATE_DELAY to GATE_DELAY+255 as line samples n = 0 to 255. GATE_DELAY is at least 35, so every gate sample comes from settled decimators and a full history. The last line write of a firing comes within 1.5 us after frame 8 x (GATE_DELAY + 255) + 7 arrives.
+The converter clock is counted from the marked frame. Decimated sample j covers frames 8j to 8j+7. Compressed sample j is formed from decimated samples j-T+1 to j. The gate holds compressed samples j = GATE_DELAY to GATE_DELAY+255 as line samples n = 0 to 255. GATE_DELAY is at least 35, so every gate sample comes from settled decimators and a full history, and at most 356 (113.92 us), so that pairs fired every 200 us all yield frames. The last line write of a firing comes within 1.0 us after frame 8 x (GATE_DELAY + 255) + 7 arrives.
 
 After the last B line write, the phase estimate takes under 1 us, and then the frame streams.
 
@@ -162,7 +166,7 @@ A\ :sub:`e`\ [n] and B\ :sub:`e`\ [n] are the line samples of element e. Over th
 so that C = sum of A x conj(B). The CORDIC below turns C into a phase and a rotation (rc, rs) of gain 16384. ATAN[i] = floor(atan(2\ :sup:`-i`) x 65536 / (2 pi) + 0.5) for i = 0 to 13. All assignments in one step use the old values.
 
 1. If CI = CQ = 0: rc = 16384, rs = 0, phase = 0, and stop.
-2. Find the smallest s >= 0 for which CI >>> s and CQ >>> s both lie in -2\ :sup:`22` to 2\ :sup:`22`-1. Let x = CI >>> s, y = CQ >>> s.
+2. Normalize: find the integer s, which may be negative, for which CI >>> s and CQ >>> s both lie in -2\ :sup:`22` to 2\ :sup:`22`-1 and at least one of them lies outside -2\ :sup:`21` to 2\ :sup:`21`-1. For s < 0, v >>> s means v x 2\ :sup:`-s`. Let x = CI >>> s, y = CQ >>> s. Normalizing upward keeps the phase exact to a few units for a weak cross product.
 3. If x < 0: x = -x, y = -y, z = 32768, flip = 1. Otherwise z = 0, flip = 0.
 4. For i = 0 to 13: if y >= 0, d[i] = +1 and (x, y, z) = (x + (y >>> i), y - (x >>> i), z + ATAN[i]); otherwise d[i] = -1 and (x, y, z) = (x - (y >>> i), y + (x >>> i), z - ATAN[i]).
 5. phase = z mod 65536.
@@ -244,7 +248,7 @@ Address Name        Access Fields
 0x00    ID          R      [31:16] 0x4C50, [15:8] 0x01 (version), [7:0] LANES
 0x01    CTRL        RW     [7:0] ELEM_EN, [8] CORE_RST, [9] CAP_RST, [10] MBIST_EN; reset 0x000000FF
 0x02    CMD         W      [0] RESTART, [1] CLEAR_COUNTS, [2] MBIST_START; reads 0
-0x03    GATE_DELAY  RW     [8:0] gate delay in decimated samples of 320 ns; a write below 35 stores 35 and one above 360 stores 360; reset 35
+0x03    GATE_DELAY  RW     [8:0] gate delay in decimated samples of 320 ns; a write below 35 stores 35 and one above 356 stores 356; reset 35
 0x04    NCO_FREQ    RW     [31:0] phase step per converter frame; reset 0
 0x05    FILTER      RW     [2:0] REF_A, [6:4] REF_B, [11:8] SHIFT; a SHIFT above 10 stores 10; reset 0x00000010
 0x06    COEF_ADDR   RW     [7:0] reference store address; reset 0
@@ -275,14 +279,30 @@ With CTRL.MBIST_EN = 1, fires are dropped. CMD.MBIST_START with MBIST_EN = 1 sta
 Resets
 ------
 
-================= ========================================== =============================================================== ==================
-Reset             Asserted by                                Clears                                                          Minimum length
-================= ========================================== =============================================================== ==================
-chip              rst_n low                                  everything, except SRAM contents                                200 ns
-core datapath     CTRL.CORE_RST = 1                          sequencer, code count, NCO, decimators, filter, line-buffer and reference ports, stream, converter capture and its FIFO on both sides  1 us
-capture           CTRL.CAP_RST = 1                           converter capture and its FIFO on both sides, fire detection; a pair in progress is abandoned and counted                     1 us
-ring port         ring_din high for 128 ring_clk cycles      ring port of this part                                          128 ring_clk cycles
-================= ========================================== =============================================================== ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 25 48 15
+
+   * - Reset
+     - Asserted by
+     - Clears
+     - Minimum length
+   * - chip
+     - rst_n low
+     - everything, except SRAM contents
+     - 200 ns
+   * - core datapath
+     - CTRL.CORE_RST = 1
+     - sequencer, code count, NCO, decimators, filter, line-buffer and reference ports, stream, converter capture, fire detection, and the converter FIFO on both sides
+     - 1 us
+   * - capture
+     - CTRL.CAP_RST = 1
+     - converter capture, fire detection and the converter FIFO on both sides; a pair in progress is abandoned and counted
+     - 1 us
+   * - ring port
+     - ring_din high for 128 ring_clk cycles
+     - the ring port of this part
+     - 128 ring_clk cycles
 
 Each reset takes effect at once. The soft resets are held while their bit is 1, and the host clears the bit with a later write, so any two ring writes meet the minimum length. CORE_RST and CAP_RST clear both sides of the converter FIFO together, so no stale or partial frame survives either. Registers, counters and the ring port keep working during CORE_RST and CAP_RST, and the registers keep their values. During rst_n, ring_dout is 1, out_clk, out_data, out_frame and out_valid are 0, and no frame is taken.
 
@@ -297,12 +317,12 @@ Case                                                 Outcome
 register write during a pair                         takes effect at the next accepted code A strobe; the running pair is unaffected
 COEF_DATA access during a gate                       waits for a free reference store cycle (at most 33 core cycles); taps and access both intact
 fire during A_RUN (code B)                           dropped; the A firing is abandoned
-fire during B_RUN or ESTIMATE (code A)               dropped; the running pair yields its frame
+fire during B_RUN or ESTIMATE                        dropped; the running pair yields its frame
 fire during a stream                                 accepted or dropped by the 13.5 us rule
 fire during MBIST or with MBIST_EN = 1               dropped
 MBIST_START during a pair or stream                  MBIST waits until the sequencer is IDLE and the stream has ended
 COEF_DATA access during MBIST                        refused (ACK = 0)
-CMD.RESTART and a strobe in the same cycle           the strobe takes its code from the count before RESTART
+CMD.RESTART inside a strobe's judging window         the strobe takes its code from the count before or after RESTART
 two ring frames                                      served in ring order; a part serves one at a time
 CAP_RST during a stream                              the stream continues; only the firing in progress is abandoned
 ==================================================== =========================================================================================================

@@ -8,36 +8,36 @@ Hierarchy
 
 The design is one flat sign-off level. Instance names below are used by the floorplan scripts, so they are fixed.
 
-=================================== =================== ===================================================================================
-Instance                            Module              Function
-=================================== =================== ===================================================================================
-(top)                               lomond_pcp          pads, scan multiplexers at the pads, u_core
-u_pad_<port>, u_pad_<port>_<bit>    pad_input           sg13g2_IOPadIn
-u_pad_<port>, u_pad_<port>_<bit>    pad_output          sg13g2_IOPadOut16mA
-u_pad_vdd_0..4, u_pad_vss_0..4      pad_vdd, pad_vss    core supply pads
-u_pad_iovdd_0..3, u_pad_iovss_0..3  pad_iovdd, pad_iovss I/O supply pads
-u_scan_mux_0..9                     scan_mux            sg13g2_mux2_1 selecting scan_out onto out_data[9:0] when test_mode is 1
-u_core                              pcp_core            all logic
-u_core/u_resets                     reset_control       reset synchronizers of every domain
-u_core/u_capture                    capture             converter capture, fire detection and frame marking (adc_clk)
-u_core/u_fifo                       frame_fifo          four frames of 97 bits, Gray pointers, adc_clk to core_clk
-u_core/u_ring                       ring_port           configuration ring (ring_clk)
-u_core/u_regs                       reg_file            registers, counters, ring handshake core side
-u_core/u_seq                        sequencer           firing state machine, frame intake, gate timing, root gate enables
-u_core/u_nco                        nco                 phase accumulator and quarter-wave table
-u_core/u_taps                       tap_scheduler       tap addresses for the reference store and every band
-u_core/u_ref                        ref_store           reference SRAM, its output register, ring access
-u_core/u_band_0..3                  pair_band           DDC pair, history SRAM, lanes, rounding, line buffer port
-u_core/u_band_k/u_ddc               ddc_pair            demodulators and CIC decimators of two elements
-u_core/u_band_k/u_hist              sram_64x64          history SRAM wrapper with its MBIST collar
-u_core/u_band_k/u_lane_0, u_lane_1  mac_lane            complex MAC lanes (u_lane_1 only at LANES = 8)
-u_core/u_band_k/u_line              sram_512x64         line buffer wrapper with its MBIST collar
-u_core/u_phase                      phase_estimator     cross product and CORDIC
-u_core/u_stream                     stream_engine       line reads, rotation, sum, packing into words
-u_core/u_out                        output_port         out_clk divider and output registers
-u_core/u_mbist                      mbist_engine        March C- over the nine SRAMs
-u_core/u_cg_<name>                  root_gate           root clock gates: band_0..3, ref, front, comb, mbist
-=================================== =================== ===================================================================================
+=================================== ====================== ===================================================================================
+Instance                            Module                 Function
+=================================== ====================== ===================================================================================
+(top)                               lomond_pcp             pads, scan multiplexers at the pads, u_core
+u_pad_<port>, u_pad_<port>_<bit>    pad_input              sg13g2_IOPadIn
+u_pad_<port>, u_pad_<port>_<bit>    pad_output             sg13g2_IOPadOut16mA
+u_pad_vdd_0..4, u_pad_vss_0..4      pad_vdd, pad_vss       core supply pads
+u_pad_iovdd_0..3, u_pad_iovss_0..3  pad_iovdd, pad_iovss   I/O supply pads
+u_scan_mux_0..9                     scan_mux               sg13g2_mux2_1 selecting scan_out onto out_data[9:0] when test_mode is 1
+u_core                              pcp_core               all logic
+u_core/u_resets                     reset_control          reset synchronizers of every domain
+u_core/u_capture                    capture                converter capture, fire detection and frame marking (adc_clk)
+u_core/u_fifo                       frame_fifo             four frames of 97 bits, Gray pointers, adc_clk to core_clk
+u_core/u_ring                       ring_port              configuration ring (ring_clk)
+u_core/u_regs                       reg_file               registers, counters, ring handshake core side
+u_core/u_seq                        sequencer              firing state machine, frame intake, gate timing, root gate enables
+u_core/u_nco                        nco                    phase accumulator and quarter-wave table
+u_core/u_taps                       tap_scheduler          tap addresses for the reference store and every band
+u_core/u_ref                        ref_store              reference SRAM, its output register, ring access
+u_core/u_band_0..3                  pair_band              DDC pair, history SRAM, lanes, rounding, line buffer port
+u_core/u_band_k/u_ddc               ddc_pair               demodulators and CIC decimators of two elements
+u_core/u_band_k/u_hist              sram_64x64             history SRAM wrapper with its MBIST collar
+u_core/u_band_k/u_lane_0, u_lane_1  mac_lane               complex MAC lanes (u_lane_1 only at LANES = 8)
+u_core/u_band_k/u_line              sram_512x64            line buffer wrapper with its MBIST collar
+u_core/u_phase                      phase_estimator        cross product and CORDIC
+u_core/u_stream                     stream_engine          line reads, rotation, sum, packing into words
+u_core/u_out                        output_port            out_clk divider and output registers
+u_core/u_mbist                      mbist_engine           March C- over the nine SRAMs
+u_core/u_cg_<name>                  root_gate              root clock gates: band_0..3, ref, front, comb, mbist
+=================================== ====================== ===================================================================================
 
 Inside the SRAM wrappers the macro instance is u_sram, and the ref_store wrapper instance is u_ref/u_mem (sram_256x16). Wrappers: clock_gate (sg13g2_slgcp_1), root_gate (enable register and clock_gate), sync_2ff, reset_sync, the pad wrappers, scan_mux and sram_64x64, sram_512x64, sram_256x16, each with an mbist_collar.
 
