@@ -44,11 +44,11 @@ Frames are numbered from the marked frame of an accepted fire (frame 0). x\ :sub
 Fire
 ----
 
-fire is sampled on every rising edge of adc_clk. Let S\ :sub:`1`, S\ :sub:`2`, ... be the rising edges of adc_clk that follow a rising edge of fire. A fire strobe is taken when fire is high at six consecutive samples, so a pulse shorter than 100 ns is ignored and one of 120 ns or longer is taken. After a strobe, the input re-arms once fire has been low at six consecutive samples. After the capture unit leaves reset, fire is armed only after it has been low at six consecutive samples, so a fire held high across the end of a reset is not a strobe.
+fire is sampled on every rising edge of adc_clk. Let S\ :sub:`1`, S\ :sub:`2`, ... be the rising edges of adc_clk that follow a rising edge of fire. A fire strobe is taken when fire is high at six consecutive samples, so a pulse shorter than 100 ns is ignored and one of 130 ns or longer is taken. After a strobe, the input re-arms once fire has been low at six consecutive samples. After the capture unit leaves reset, fire is armed only after it has been low at six consecutive samples, so a fire held high across the end of a reset is not a strobe.
 
-Each strobe marks one converter frame: the first frame whose first bit time is launched on or after edge S\ :sub:`10`. For a clean pulse that is high at S\ :sub:`1` to S\ :sub:`6`, the marked frame therefore starts on S\ :sub:`10` or S\ :sub:`11`. A fire transition less than 2 ns before an adc_clk rising edge may be seen one edge later.
+Each strobe marks one converter frame: the first frame whose first bit time is launched on or after edge S\ :sub:`10`. For a clean pulse that is high at S\ :sub:`1` to S\ :sub:`6`, the marked frame therefore starts on S\ :sub:`10` or S\ :sub:`11`. A fire transition up to 10 ns before an adc_clk rising edge, or on it, may be seen at that edge or one edge later, since the path from the fire pin to its first sampling flip-flop is bounded at 10 ns. That path delays both transitions of a pulse alike.
 
-Every strobe taken counts toward the firing code, whether the firing is accepted or not. Strobes are not taken while the capture unit is in reset (rst_n, CTRL.CORE_RST or CTRL.CAP_RST). The six low samples that arm fire after a reset are counted from at most three adc_clk cycles after the reset ends.
+Every strobe taken counts toward the firing code, whether the firing is accepted or not. Strobes are not taken while the capture unit is in reset (rst_n, CTRL.CORE_RST or CTRL.CAP_RST). The six low samples that arm fire after a reset are counted from the third rising edge of adc_clk after the reset ends at the latest.
 
 A strobe is judged against the sequencer state, the registers and the commands when its marked frame reaches the core, between the end of the marked frame and 300 ns after it. A register write or command that completes inside that window may or may not apply to the strobe.
 
@@ -69,9 +69,9 @@ The sequencer is in one of the states below, readable in STATUS. Streaming a fra
 State     Meaning
 ========= ===================================================================================
 IDLE      no firing in progress
-A_RUN     an accepted code A firing, from its marked frame to its last line write
+A_RUN     an accepted code A firing, from its acceptance to its last line write
 WAIT_B    line A complete, waiting for the code B strobe
-B_RUN     an accepted code B firing, from its marked frame to its last line write
+B_RUN     an accepted code B firing, from its acceptance to its last line write
 ESTIMATE  phase estimate after the B gate, under 1 us
 ========= ===================================================================================
 
@@ -103,9 +103,10 @@ CMD.RESTART in A_RUN, WAIT_B or B_RUN     IDLE                        0         
 CMD.RESTART in ESTIMATE                   unchanged                   0            0
 CTRL.CAP_RST set in A_RUN or WAIT_B       IDLE                        0            +1
 CTRL.CAP_RST set in B_RUN or ESTIMATE     IDLE                        0            +1
+CTRL.CORE_RST set in A_RUN to ESTIMATE    IDLE                        0            +1
 ========================================= =========================== ============ ============
 
-A code B strobe in IDLE, B_RUN or ESTIMATE belongs to a pair that was already counted when its code A strobe was dropped. CTRL.CORE_RST abandons a pair without counting it. A strobe during B_RUN or ESTIMATE is dropped, and the pair in progress still yields its frame. CMD.RESTART in ESTIMATE restarts only the code count, and the pair yields its frame.
+A code B strobe in IDLE, B_RUN or ESTIMATE belongs to a pair that was already counted when its code A strobe was dropped. A strobe during B_RUN or ESTIMATE is dropped, and the pair in progress still yields its frame. CMD.RESTART in ESTIMATE restarts only the code count, and the pair yields its frame.
 
 A firing
 ~~~~~~~~
@@ -114,7 +115,7 @@ On an accepted strobe the part samples ELEM_EN, GATE_DELAY, NCO_FREQ, REF_A, REF
 
 The converter clock is counted from the marked frame. Decimated sample j covers frames 8j to 8j+7. Compressed sample j is formed from decimated samples j-T+1 to j. The gate holds compressed samples j = GATE_DELAY to GATE_DELAY+255 as line samples n = 0 to 255. GATE_DELAY is at least 35, so every gate sample comes from settled decimators and a full history, and at most 356 (113.92 us), so that pairs fired every 200 us all yield frames. The last line write of a firing comes within 1.0 us after frame 8 x (GATE_DELAY + 255) + 7 arrives.
 
-After the last B line write, the phase estimate takes under 1 us, and then the frame streams.
+After the last B line write, the phase estimate takes under 1 us, and then the frame streams. A frame counts as streaming, for the acceptance rule, from the end of ESTIMATE, and its first word leaves within 0.2 us after that.
 
 Datapath
 --------
@@ -293,7 +294,7 @@ Resets
      - 200 ns
    * - core datapath
      - CTRL.CORE_RST = 1
-     - sequencer, code count, NCO, decimators, filter, line-buffer and reference ports, stream, converter capture, fire detection, and the converter FIFO on both sides
+     - sequencer, code count, NCO, decimators, filter, line-buffer and reference ports, stream, converter capture, fire detection, and the converter FIFO on both sides; a pair in progress is abandoned and counted
      - 1 us
    * - capture
      - CTRL.CAP_RST = 1
