@@ -44,9 +44,9 @@ Frames are numbered from the marked frame of an accepted fire (frame 0). x\ :sub
 Fire
 ----
 
-fire is sampled on every rising edge of adc_clk. Let S\ :sub:`1`, S\ :sub:`2`, ... be the rising edges of adc_clk that follow a rising edge of fire. A fire strobe is taken when fire is high at six consecutive samples, so a pulse shorter than 100 ns is ignored and one of 130 ns or longer is taken. After a strobe, the input re-arms once fire has been low at six consecutive samples. After the capture unit leaves reset, fire is armed only after it has been low at six consecutive samples, so a fire held high across the end of a reset is not a strobe.
+fire is sampled on every rising edge of adc_clk. Let S\ :sub:`1` be the first rising edge of adc_clk at which fire is sampled high, and S\ :sub:`2`, S\ :sub:`3`, ... the edges after it. A fire strobe is taken when fire is high at six consecutive samples, so a pulse shorter than 100 ns is ignored and one of 130 ns or longer is taken. After a strobe, the input re-arms once fire has been low at six consecutive samples. After the capture unit leaves reset, fire is armed only after it has been low at six consecutive samples, so a fire held high across the end of a reset is not a strobe.
 
-Each strobe marks one converter frame: the first frame whose first bit time is launched on or after edge S\ :sub:`10`. For a clean pulse that is high at S\ :sub:`1` to S\ :sub:`6`, the marked frame therefore starts on S\ :sub:`10` or S\ :sub:`11`. A fire transition up to 10 ns before an adc_clk rising edge, or on it, may be seen at that edge or one edge later, since the path from the fire pin to its first sampling flip-flop is bounded at 10 ns. That path delays both transitions of a pulse alike.
+Each strobe marks one converter frame: the first frame whose first bit time is launched on or after edge S\ :sub:`10`. For a strobe taken at S\ :sub:`6`, the marked frame therefore starts on S\ :sub:`10` or S\ :sub:`11`. A strobe whose marked frame has not reached the core when CTRL.CORE_RST or CTRL.CAP_RST is set is lost with the FIFO and is not counted. A fire transition up to 10 ns before an adc_clk rising edge, or on it, may be seen at that edge or one edge later, since the path from the fire pin to its first sampling flip-flop is bounded at 10 ns. That path delays both transitions of a pulse alike.
 
 Every strobe taken counts toward the firing code, whether the firing is accepted or not. Strobes are not taken while the capture unit is in reset (rst_n, CTRL.CORE_RST or CTRL.CAP_RST). The six low samples that arm fire after a reset are counted from the third rising edge of adc_clk after the reset ends at the latest.
 

@@ -7,6 +7,7 @@ event is reported as ambiguous and every later event as undecided.
 """
 
 from dataclasses import dataclass
+from itertools import product
 
 from pcp_model import frame_words, stored_gate_delay
 
@@ -14,11 +15,12 @@ EDGE_NS = 20.0
 FRAME_NS = 40.0
 SAMPLE_NS = 320.0
 WORD_NS = 2000.0 / 115.0
-EDGE_UNCERTAINTY_NS = 2.0
-RELEASE_NS = 3 * EDGE_NS
+FIRE_PATH_NS = 10.0
+RELEASE_EDGES = 3
 JUDGE_NS = 300.0
 LAST_WRITE_NS = 1000.0
 ESTIMATE_NS = 1000.0
+FIRST_WORD_NS = 200.0
 MARGIN_ACCEPT_NS = 13600.0
 MARGIN_DROP_NS = 13400.0
 COUNTER_MAX = 0xFFFF
@@ -45,6 +47,7 @@ class Frame:
     last_word_ns: tuple
     words: int
     cut: bool = False
+    stream_ns: tuple = None
 
 
 @dataclass
@@ -52,12 +55,12 @@ class Pair:
     a_index: int
     gate_delay: int
     elements: int
-    a_start: float
+    a_start: tuple
     a_end: tuple
     b_index: int = None
-    b_start: float = None
+    b_start: tuple = None
     b_end: tuple = None
-    first_word: tuple = None
+    estimate_end: tuple = None
 
 
 @dataclass
@@ -77,6 +80,33 @@ def edge_index_after(frame_phase_ns, t):
     while frame_phase_ns + EDGE_NS * i <= t:
         i += 1
     return i
+
+
+def first_edge_from(frame_phase_ns, t):
+    return frame_phase_ns + EDGE_NS * -(-(t - frame_phase_ns) // EDGE_NS)
+
+
+def release_end(off, frame_phase_ns):
+    """The edge from which arming samples count at the latest after a reset ends at off."""
+    return frame_phase_ns + EDGE_NS * (edge_index_after(frame_phase_ns, off) + RELEASE_EDGES - 1)
+
+
+def seen_edges(rise, fall, frame_phase_ns):
+    """(first high edge, first low edge) of a pulse for every delay of the fire path.
+
+    The path delays both transitions by the same d, 0 to FIRE_PATH_NS. A
+    transition reaching the flip-flop exactly on an edge may be seen there or
+    one edge later.
+    """
+    edges = [first_edge_from(frame_phase_ns, c) for c in (rise, fall)]
+    lead = [edge - c for edge, c in zip(edges, (rise, fall))]
+    options = set()
+    for late in product((0, 1), repeat=2):
+        low = max([0.0] + [a for a, l in zip(lead, late) if l])
+        high = min([FIRE_PATH_NS] + [a for a, l in zip(lead, late) if not l])
+        if low <= high:
+            options.add(tuple(edge + EDGE_NS * l for edge, l in zip(edges, late)))
+    return sorted(options)
 
 
 def step(armed, run, value, t):
@@ -103,61 +133,64 @@ def detect_strobes(pulses, resets, frame_phase_ns):
     is not taken, or the possible S1 times when it is.
     """
     for (rise, width), (next_rise, _) in zip(pulses, pulses[1:] + [(float("inf"), 0)]):
-        if width <= 0 or rise + width >= next_rise:
-            raise ValueError("fire pulses must be positive and must not overlap")
+        if width <= 0 or rise + width + FIRE_PATH_NS >= next_rise:
+            raise ValueError("fire pulses must be positive and more than 10 ns apart")
     resets = [(-EDGE_NS, 0.0)] + list(resets)
-    changes = sorted([t for rise, width in pulses for t in (rise, rise + width)]
-                     + [t for on, off in resets for t in (on, off, off + RELEASE_NS)])
+    releases = [(off, release_end(off, frame_phase_ns)) for _, off in resets]
+    options = [seen_edges(rise, rise + width, frame_phase_ns) for rise, width in pulses]
+    changes = sorted([t for rise, width in pulses for t in (rise, rise + width + FIRE_PATH_NS)]
+                     + [t for on, off in resets for t in (on, off)] + [end for _, end in releases])
 
-    def sample(t):
+    def sample(t, seen):
         if any(on <= t <= off for on, off in resets):
             return {"R"}
-        values = {"R"} if any(off < t < off + RELEASE_NS for on, off in resets) else set()
-        if any(0 <= t - c < EDGE_UNCERTAINTY_NS for rise, width in pulses for c in (rise, rise + width)):
-            return values | {0, 1}
-        return values | {int(any(rise <= t < rise + width for rise, width in pulses))}
+        values = {"R"} if any(off < t < end for off, end in releases) else set()
+        return values | {int(seen is not None and seen[0] <= t < seen[1])}
 
     def owner(t):
         for p, (rise, width) in enumerate(pulses):
-            if rise - EDGE_UNCERTAINTY_NS <= t <= rise + width + EDGE_UNCERTAINTY_NS:
+            if rise <= t <= rise + width + FIRE_PATH_NS:
                 return p
         return None
 
+    # each branch carries the edges at which its pulse is seen
     outcomes = [set() for _ in pulses]
-    branches = {(False, 0, None)}
+    branches = {(False, 0, None, None)}
     region = None
     i = edge_index_after(frame_phase_ns, 0.0)
     end = changes[-1] + 20 * EDGE_NS
     while frame_phase_ns + EDGE_NS * i <= end:
         t = frame_phase_ns + EDGE_NS * i
         current = owner(t)
-        if region is not None and current != region:
-            for _, _, s1 in branches:
-                outcomes[region].add(s1)
-            branches = {(armed, run, None) for armed, run, _ in branches}
+        if current != region:
+            if region is not None:
+                for _, _, s1, _ in branches:
+                    outcomes[region].add(s1)
+            seens = [None] if current is None else options[current]
+            branches = {(armed, run, None, seen) for armed, run, _, _ in branches for seen in seens}
         region = current
 
-        values = sample(t)
         stepped = set()
-        for armed, run, s1 in branches:
-            for value in values:
+        for armed, run, s1, seen in branches:
+            for value in sample(t, seen):
                 new_armed, new_run, taken = step(armed, run, value, t)
-                stepped.add((new_armed, new_run, taken if taken is not None else s1))
+                stepped.add((new_armed, new_run, taken if taken is not None else s1, seen))
         branches = stepped
 
         # a quiet stretch outside every pulse settles within six samples
         later = [c for c in changes if c > t]
+        values = sample(t, None)
         if current is None and len(values) == 1 and later:
-            quiet = int((later[0] - EDGE_UNCERTAINTY_NS - t) // EDGE_NS) - 1
+            quiet = int((later[0] - t) // EDGE_NS) - 1
             if quiet > 8:
                 value = next(iter(values))
                 for _ in range(8):
-                    branches = {step(armed, run, value, t)[:2] + (None,) for armed, run, _ in branches}
+                    branches = {step(armed, run, value, t)[:2] + (None, None) for armed, run, _, _ in branches}
                 i += quiet
                 continue
         i += 1
     if region is not None:
-        for _, _, s1 in branches:
+        for _, _, s1, _ in branches:
             outcomes[region].add(s1)
 
     results = []
@@ -203,12 +236,13 @@ class Sequencer:
 
     ("fire", rise_ns, width_ns), ("restart", t), ("clear_counts", t),
     ("write", t, {"gate_delay": v, "elem_en": v, "mbist_en": v}),
-    ("cap_reset", on_ns, off_ns), ("core_reset", on_ns, off_ns).
+    ("cap_reset", on_ns, off_ns), ("core_reset", on_ns, off_ns), ("status", t).
 
     Commands carry the time at which they take effect, and one that falls in
-    a strobe's judging window makes the strobe ambiguous. stream_starts can
-    give the observed first-word time of each frame in order, which narrows
-    the end of ESTIMATE and the window of the 13.5 us rule.
+    a strobe's judging window makes the strobe ambiguous. A status event
+    records the states that STATUS may show at t. stream_starts can give the
+    observed first-word time of each frame in order, which narrows the end of
+    ESTIMATE and the window of the 13.5 us rule.
     """
 
     def __init__(self, frame_phase_ns=0.0, gate_delay=35, elem_en=0xFF, stream_starts=None):
@@ -238,6 +272,7 @@ class Sequencer:
         for n, event in enumerate(events):
             if event[0] != "fire":
                 timeline.append((event[1], n, None))
+            if event[0] not in ("fire", "status"):
                 self.commands.append((event[1], n))
         timeline.sort(key=lambda item: (item[0], item[1]))
 
@@ -268,23 +303,26 @@ class Sequencer:
         self.pair_drops = min(COUNTER_MAX, self.pair_drops + pair)
 
     def phases(self):
-        """(state, earliest start, latest end) of each state of the pair in progress."""
+        """(state, earliest start, latest end) of each state of the pair in progress.
+
+        A_RUN and B_RUN begin when their strobe is judged, anywhere in its window.
+        """
         pair = self.pair
         if pair is None:
             return [("IDLE", float("-inf"), float("inf"))]
-        spans = [("A_RUN", pair.a_start, pair.a_end[1])]
+        spans = [("IDLE", float("-inf"), pair.a_start[1]), ("A_RUN", pair.a_start[0], pair.a_end[1])]
         if pair.b_index is None:
             return spans + [("WAIT_B", pair.a_end[0], float("inf"))]
         return spans + [
-            ("WAIT_B", pair.a_end[0], pair.b_start),
-            ("B_RUN", pair.b_start, pair.b_end[1]),
-            ("ESTIMATE", pair.b_end[0], pair.first_word[1]),
-            ("IDLE", pair.first_word[0], float("inf")),
+            ("WAIT_B", pair.a_end[0], pair.b_start[1]),
+            ("B_RUN", pair.b_start[0], pair.b_end[1]),
+            ("ESTIMATE", pair.b_end[0], pair.estimate_end[1]),
+            ("IDLE", pair.estimate_end[0], float("inf")),
         ]
 
     def states_in(self, lo, hi):
         pair = self.pair
-        if pair is not None and pair.first_word is not None and pair.first_word[1] < lo:
+        if pair is not None and pair.estimate_end is not None and pair.estimate_end[1] < lo:
             self.pair = None
         return {state for state, start, end in self.phases() if start <= hi and end >= lo}
 
@@ -327,7 +365,7 @@ class Sequencer:
         if accepted and code == "A":
             gate_delay = registers["gate_delay"]
             last_write = SAMPLE_NS * (gate_delay + 256)
-            self.pair = Pair(n, gate_delay, bin(registers["elem_en"]).count("1"), window[0],
+            self.pair = Pair(n, gate_delay, bin(registers["elem_en"]).count("1"), window,
                              (marks[0] + last_write, marks[-1] + last_write + LAST_WRITE_NS))
         elif accepted:
             self.open_stream(n, window, marks)
@@ -339,16 +377,18 @@ class Sequencer:
         pair = self.pair
         last_write = SAMPLE_NS * (pair.gate_delay + 256)
         pair.b_index = n
-        pair.b_start = window[0]
+        pair.b_start = window
         pair.b_end = (marks[0] + last_write, marks[-1] + last_write + LAST_WRITE_NS)
-        first = (pair.b_end[0], pair.b_end[1] + ESTIMATE_NS)
+        estimate_end = (pair.b_end[0], pair.b_end[1] + ESTIMATE_NS)
+        first = (estimate_end[0], estimate_end[1] + FIRST_WORD_NS)
         if len(self.frames) < len(self.stream_starts):
             observed = self.stream_starts[len(self.frames)]
+            estimate_end = (max(pair.b_end[0], observed - FIRST_WORD_NS), observed)
             first = (observed, observed)
-        pair.first_word = first
+        pair.estimate_end = estimate_end
         words = frame_words(pair.elements)
         last = (first[0] + (words - 1) * WORD_NS, first[1] + (words - 1) * WORD_NS)
-        self.frames.append(Frame(pair.a_index, n, first, last, words))
+        self.frames.append(Frame(pair.a_index, n, first, last, words, stream_ns=estimate_end))
 
     def acceptance(self, code, state, registers, window, marks):
         """Possible truth values of every condition other than the state."""
@@ -360,8 +400,11 @@ class Sequencer:
         first_write = (marks[0] + SAMPLE_NS * gate_delay, marks[-1] + SAMPLE_NS * gate_delay)
         allowed = set()
         streams = [f for f in self.frames
-                   if not f.cut and f.b_index is not None and f.first_word_ns[0] <= window[1] and f.last_word_ns[1] >= window[0]]
-        surely_streaming = any(f.first_word_ns[1] <= window[0] and f.last_word_ns[0] >= window[1] for f in streams)
+                   if not f.cut and f.b_index is not None and f.stream_ns[0] <= window[1] and f.last_word_ns[1] >= window[0]]
+        surely_streaming = any(f.stream_ns[1] <= window[0] and f.last_word_ns[0] >= window[1] for f in streams)
+        # IDLE after a pair's ESTIMATE means that its frame already counts as streaming
+        if state == "IDLE" and self.pair is not None and self.pair.b_index is not None:
+            surely_streaming = True
         if not surely_streaming:
             allowed.add(True)
         for stream in streams:
@@ -403,14 +446,17 @@ class Sequencer:
     def core_reset(self, n, event):
         t = event[1]
         states = self.states_in(t, t)
-        if "ESTIMATE" in states and "IDLE" in states:
+        abandon = states & {"A_RUN", "WAIT_B", "B_RUN", "ESTIMATE"}
+        if abandon and "IDLE" in states:
             self.ambiguous(n, event, "CTRL.CORE_RST may fall before or after the start of the stream")
             return
-        self.abandon_pair()
+        if abandon:
+            self.abandon_pair()
+            self.count(pair=1)
         for frame in self.frames:
             if frame.cut or frame.last_word_ns[1] < t:
                 continue
-            if frame.first_word_ns[1] < t <= frame.last_word_ns[0]:
+            if frame.stream_ns[1] < t <= frame.last_word_ns[0]:
                 frame.cut = True
             else:
                 self.ambiguous(n, event, "CTRL.CORE_RST may fall before or after the end of the stream")
@@ -427,6 +473,9 @@ class Sequencer:
         if "mbist_en" in fields:
             self.registers["mbist_en"] = fields["mbist_en"] & 1
         self.record(n, event, "applied", self.states_in(event[1], event[1]))
+
+    def status(self, n, event):
+        self.record(n, event, "read", self.states_in(event[1], event[1]))
 
     def clear_counts(self, n, event):
         t = event[1]

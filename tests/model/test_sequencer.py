@@ -22,16 +22,30 @@ def results(outcome):
 def test_pulse_widths():
     # edges every 20 ns from 0; a pulse rising 5 ns after an edge
     pulses = [(1005, 110), (2005, 120), (3005, 90), (4019, 110), (5019, 300)]
-    assert seq.detect_strobes(pulses, [], 0.0) == [(), (2020.0,), (), None, (5020.0, 5040.0)]
+    assert seq.detect_strobes(pulses, [], 0.0) == [None, (2020.0,), (), None, (5020.0, 5040.0)]
 
 
-def test_transition_just_before_an_edge():
-    # only a transition less than 2 ns before an edge may be seen one edge late
+def test_pulse_widths_at_every_phase():
+    for step in range(40):
+        rise = 1000 + 0.5 * step
+        assert seq.detect_strobes([(rise, 130)], [], 0.0)[0], rise
+        assert seq.detect_strobes([(rise, 99.5)], [], 0.0) == [()], rise
+    # both edges land on sampling edges, so a 120 ns pulse can lose a sample
+    assert seq.detect_strobes([(998, 120)], [], 0.0) == [None]
+
+
+def test_transition_within_the_fire_path_window():
+    assert seq.detect_strobes([(990, 200)], [], 0.0) == [(1000.0, 1020.0)]
+    assert seq.detect_strobes([(1000, 200)], [], 0.0) == [(1000.0, 1020.0)]
+    assert seq.detect_strobes([(989.5, 200)], [], 0.0) == [(1000.0,)]
+    assert seq.detect_strobes([(1000.5, 200)], [], 0.0) == [(1020.0,)]
     assert seq.detect_strobes([(1001, 100)], [], 0.0) == [()]
-    assert seq.detect_strobes([(998, 120)], [], 0.0) == [(1000.0,)]
+
+
+def test_both_transitions_delayed_alike():
+    # a rise seen late brings a fall seen late, so six high samples remain
+    assert seq.detect_strobes([(995, 125)], [], 0.0) == [(1000.0, 1020.0)]
     assert seq.detect_strobes([(998.5, 130)], [], 0.0) == [(1000.0, 1020.0)]
-    # a late rise and a timely fall leave five high samples of a 120 ns pulse
-    assert seq.detect_strobes([(998.5, 120)], [], 0.0) == [None]
 
 
 def test_marked_frame():
@@ -59,6 +73,9 @@ def test_arming_after_release():
     assert seq.detect_strobes([(2125, 200)], resets, 0.0) == [None]
     assert seq.detect_strobes([(2145, 200)], resets, 0.0) == [None]
     assert seq.detect_strobes([(2165, 200)], resets, 0.0) == [(2180.0,)]
+    # with edges at 10, 30, 50 ns past each 20 ns step, the third edge after 2000 is 2050
+    assert seq.detect_strobes([(2155, 200)], resets, 10.0) == [(2170.0,)]
+    assert seq.detect_strobes([(2135, 200)], resets, 10.0) == [None]
 
 
 def test_core_reset_rearms_fire():
@@ -92,8 +109,10 @@ def test_clean_pair():
     assert results(outcome) == [("accepted", "A"), ("accepted", "B")]
     assert (outcome.fire_drops, outcome.pair_drops, outcome.frames_sent) == (0, 0, 1)
     frame = outcome.frames[0]
-    # B marked at 200,200 ns, last write 291 x 320 ns later within 1 us, estimate under 1 us
-    assert frame.first_word_ns == (293320.0, 295320.0)
+    # B marked at 200,200 ns, last write 291 x 320 ns later within 1 us, estimate under 1 us,
+    # first word within 0.2 us
+    assert frame.first_word_ns == (293320.0, 295520.0)
+    assert frame.stream_ns == (293320.0, 295320.0)
     assert frame.words == 5462
 
 
@@ -157,11 +176,32 @@ def test_stream_margin():
 
 
 def test_stream_window_without_observation():
-    # the first word falls in 293,320 to 295,320 ns, so a mark from 297,720 ns clears 13.6 us
-    outcome = run([fire(10005), fire(200005), fire(297485)])
+    # the first word falls in 293,320 to 295,520 ns, so a mark from 297,920 ns clears 13.6 us
+    outcome = run([fire(10005), fire(200005), fire(297685)])
     assert outcome.decisions[2].result == "ambiguous"
-    outcome = run([fire(10005), fire(200005), fire(297525)])
+    outcome = run([fire(10005), fire(200005), fire(297725)])
     assert results(outcome)[2] == ("accepted", "A")
+
+
+def test_stream_counts_from_end_of_estimate():
+    # first word at 295,000 ns, so ESTIMATE ends between 294,800 and 295,000 ns;
+    # a strobe marked at 294,680 ns is judged in ESTIMATE or in IDLE with a frame streaming
+    outcome = run([fire(10005), fire(200005), fire(294485)], stream_starts=[295000.0])
+    assert outcome.decisions[2].states == "ESTIMATE/IDLE"
+    assert results(outcome)[2] == ("dropped", "A")
+    assert (outcome.fire_drops, outcome.pair_drops, outcome.frames_sent) == (1, 1, 1)
+
+
+def test_runs_start_at_acceptance():
+    # A marked at 10,200 ns and judged from 10,240 to 10,540 ns; B likewise at 200,200 ns
+    times = [10220, 10400, 10600, 200220, 200400, 200600]
+    outcome = run([fire(10005), fire(200005)] + [("status", t) for t in times])
+    assert [d.states for d in outcome.decisions[2:]] == [
+        "IDLE", "A_RUN/IDLE", "A_RUN", "WAIT_B", "B_RUN/WAIT_B", "B_RUN"]
+    # a restart between the marked frame and the judging acts on IDLE
+    outcome = run([fire(10005), ("restart", 10220), fire(200005)])
+    assert results(outcome) == [("accepted", "A"), ("applied", None), ("accepted", "B")]
+    assert (outcome.pair_drops, outcome.frames_sent) == (0, 1)
 
 
 def test_end_of_a_gate_is_a_window():
@@ -252,7 +292,23 @@ def test_core_reset_cuts_stream_and_code():
     events = [fire(10005), ("core_reset", 50000, 51000), fire(60005)]
     outcome = run(events)
     assert results(outcome)[2] == ("accepted", "A")
-    assert (outcome.fire_drops, outcome.pair_drops) == (0, 0)
+    assert (outcome.fire_drops, outcome.pair_drops) == (0, 1)
+
+
+def test_core_reset_abandons_pair():
+    pair = [fire(10005), fire(200005)]
+    later = [fire(400005), fire(600005)]
+    cases = [([fire(10005), ("core_reset", 50000, 51000)], "A_RUN"),
+             ([fire(10005), ("core_reset", 150000, 151000)], "WAIT_B"),
+             (pair + [("core_reset", 250000, 251000)], "B_RUN"),
+             (pair + [("core_reset", 294500, 295500)], "ESTIMATE")]
+    for events, state in cases:
+        outcome = run(events + later, stream_starts=[695000.0])
+        reset = len(events) - 1
+        assert outcome.decisions[reset].states == state
+        assert results(outcome)[reset + 1:] == [("accepted", "A"), ("accepted", "B")], state
+        assert (outcome.fire_drops, outcome.pair_drops, outcome.frames_sent) == (0, 1, 1), state
+        assert outcome.frames[0].a_index == reset + 1
 
 
 def test_command_inside_judging_window():
