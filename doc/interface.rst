@@ -231,7 +231,7 @@ The part at position P in the chain (the first is 0) is addressed by POS = P. A 
 Ring reset
 ~~~~~~~~~~
 
-Holding ring_din high for 128 ring_clk cycles resets a part's ring port. No legal frame has more than 33 ones in a row. The part keeps forwarding ring_din to ring_dout throughout, so in a chain of P parts the host holds ring_din high for 128 + P cycles to reset every port. The ring reset clears only the ring port, not the registers, and it ends when ring_din falls.
+Holding ring_din high for 128 ring_clk cycles resets a part's ring port. No legal frame has more than 33 ones in a row, and a run of more than 33 ones ends any frame in progress without an acknowledge. The part keeps forwarding ring_din to ring_dout throughout, so in a chain of P parts the host holds ring_din high for 128 + P cycles to reset every port. A held-high line looks like a START with POS = 7, so each part rewrites the three POS bits of the run as it passes them on, and the next part's ones counter counts those three bits as ones. The ring reset clears only the ring port, not the registers, and it ends when ring_din falls.
 
 Synchronization
 ~~~~~~~~~~~~~~~
@@ -265,12 +265,12 @@ Address Name        Access Fields
 
 The MBIST fail flags are in SRAM order: bits 0 to 3 the history stores of pairs 0 to 3, bit 4 the reference store, bits 5 to 8 the line buffers of pairs 0 to 3.
 
-CMD.RESTART makes the next strobe code A and ends a pair in progress as the table above says. CMD.CLEAR_COUNTS clears FIRE_DROPS, PAIR_DROPS and FRAMES. Counters and registers are cleared by rst_n only.
+CMD.RESTART makes the next strobe code A and ends a pair in progress as the table above says. CMD.CLEAR_COUNTS clears FIRE_DROPS, PAIR_DROPS and FRAMES. An event counted in the same core cycle as the clear is lost. Counters and registers are cleared by rst_n only.
 
 Reference store access
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The reference store has one port, which the matched filter reads in 32 of every 36.8 core cycles during a firing. A COEF_DATA access waits for the first cycle in which the filter does not read, at most 33 core cycles, and the ring frame is acknowledged only when it is done. The filter therefore never sees a lost or wrong tap, and no access is lost. A write to a reference that the running pair uses changes its taps from some compressed sample on, so the host loads only references that REF_A and REF_B of the running pair do not select. While MBIST runs, COEF_DATA accesses are refused: a read returns 0 with ACK = 0 and a write is not performed.
+The reference store has one port, which the matched filter reads in 32 of every 36.8 core cycles during a firing. A COEF_DATA access waits for the first cycle in which the filter does not read, at most 33 core cycles, and the ring frame is acknowledged only when it is done. The filter therefore never sees a lost or wrong tap, and no access is lost. A write to a reference that the running pair uses changes its taps from some compressed sample on, so the host loads only references that REF_A and REF_B of the running pair do not select. While MBIST runs, COEF_DATA accesses are refused: a read returns 0 with ACK = 0, a write is not performed, and COEF_ADDR does not advance. A write that arrives within 200 ns after MBIST_START may be acknowledged, and is then overwritten by the test. A read that misses the GAP still advances COEF_ADDR once it completes, so the host sets COEF_ADDR again before it repeats the read.
 
 MBIST
 ~~~~~

@@ -1,5 +1,7 @@
 // the enable is registered beside the gate so that it settles early in the
-// cycle; the requester raises en_next one cycle before the clock is needed
+// cycle; the requester raises en_next one cycle before the clock is needed.
+// the gate is open during reset so that a reset held from power-up still
+// reaches the gated flops in simulation
 module root_gate (
   input  logic clk,
   input  logic rst_n,
@@ -12,7 +14,7 @@ module root_gate (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      en_q <= 1'b0;
+      en_q <= 1'b1;
     end else begin
       en_q <= en_next;
     end
