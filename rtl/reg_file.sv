@@ -65,7 +65,7 @@ module reg_file #(
 
   localparam logic [31:0] ID_VALUE = {16'h4C50, 8'h01, 8'(LANES)};
   localparam logic [8:0] GATE_DELAY_MIN = 9'd35;
-  localparam logic [8:0] GATE_DELAY_MAX = 9'd360;
+  localparam logic [8:0] GATE_DELAY_MAX = 9'd356;
   localparam logic [3:0] SHIFT_MAX = 4'd10;
   localparam logic [15:0] COUNT_MAX = 16'hFFFF;
 
@@ -93,6 +93,8 @@ module reg_file #(
   logic [31:0] scratch;
   logic [15:0] fire_drops;
   logic [15:0] pair_drops;
+  logic        core_rst_drop;
+  logic        pair_count;
   logic [15:0] frames;
   logic [15:0] phase_value;
 
@@ -356,9 +358,20 @@ module reg_file #(
     end
   end
 
+  // a pair abandoned by CORE_RST is counted here, since the sequencer is held in reset
+  always_ff @(posedge core_clk or negedge rst_ctrl_n) begin
+    if (!rst_ctrl_n) begin
+      core_rst_drop <= 1'b0;
+    end else begin
+      core_rst_drop <= decode & sel_ctrl & ring_wdata[8] & ~ctrl_core_rst & (seq_state != 3'd0);
+    end
+  end
+
+  assign pair_count = pair_drop | core_rst_drop;
+
   clock_gate u_pair_drops_gate (
     .clk     (core_clk),
-    .en      (pair_drop | cmd_clear | wake),
+    .en      (pair_count | cmd_clear | wake),
     .scan_en (scan_en),
     .gclk    (pair_drops_clk)
   );
