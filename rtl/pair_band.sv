@@ -83,6 +83,9 @@ module pair_band #(
 
   logic                   sum_clk;
   logic [26:0]            round_value;
+  logic [26:0]            round_next;
+  logic [3:0]             shift_local;
+  logic                   scale_clk;
   logic [26:0]            sum_i;
   logic [26:0]            sum_q;
   logic [15:0]            scaled_i;
@@ -273,14 +276,35 @@ module pair_band #(
     assign odd_q = lane_0_q;
   end
 
-  // rounding: even element in the cycle after the last accumulate, odd in the next
+  // local copies of the pair's shift and rounding constant, loaded at the
+  // start of each tap run, so that the rounding add starts from a register
+  // beside it instead of the sequencer across the die
   always_comb begin
     if (pair_shift == 4'd0) begin
-      round_value = '0;
+      round_next = '0;
     end else begin
-      round_value = 27'd1 << (pair_shift - 4'd1);
+      round_next = 27'd1 << (pair_shift - 4'd1);
     end
   end
+
+  clock_gate u_cg_scale (
+    .clk     (band_clk),
+    .en      (tap_first),
+    .scan_en (scan_en),
+    .gclk    (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_local <= '0;
+      round_value <= '0;
+    end else begin
+      shift_local <= pair_shift;
+      round_value <= round_next;
+    end
+  end
+
+  // rounding: even element in the cycle after the last accumulate, odd in the next
 
   clock_gate u_cg_sum (
     .clk     (band_clk),
@@ -304,13 +328,13 @@ module pair_band #(
 
   shift_saturate u_scale_i (
     .value  (sum_i),
-    .shift  (pair_shift),
+    .shift  (shift_local),
     .scaled (scaled_i)
   );
 
   shift_saturate u_scale_q (
     .value  (sum_q),
-    .shift  (pair_shift),
+    .shift  (shift_local),
     .scaled (scaled_q)
   );
 
