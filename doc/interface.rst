@@ -197,7 +197,7 @@ A frame carries, for n = 0 to 255 and for each enabled element in ascending orde
 Timing
 ~~~~~~
 
-out_clk is core_clk divided by 2. It runs from the end of rst_n and is low during rst_n. out_data, out_frame and out_valid change only on the core_clk edge that raises out_clk, and the receiver samples them on the next rising edge of out_clk. The words of a frame leave on consecutive out_clk periods with out_valid high, and out_frame is high with the first word only. Between frames out_valid and out_frame are low and out_data is zero. A frame lasts 95.0 us for eight elements. CTRL.CORE_RST stops a frame at once: out_valid falls and the rest of the frame is not sent.
+out_clk is core_clk divided by 2. It runs from the end of rst_n and is low during rst_n. out_data, out_frame and out_valid change only on the core_clk edge that raises out_clk, and the receiver samples them on the next rising edge of out_clk. The words of a frame leave on consecutive out_clk periods with out_valid high, and out_frame is high with the first word only. Between frames out_valid and out_frame are low and out_data is zero. A frame lasts 95.0 us for eight elements. CTRL.CORE_RST stops a frame at the next rising edge of out_clk: out_valid falls there and the rest of the frame is not sent.
 
 The figure pair_cycles is the number of core_clk cycles from the rising edge of a code B fire to the last word of its frame. With eight elements and GATE_DELAY = 35 it is about 21,800, within the 23,000 cycles of a 5 kHz firing interval.
 

@@ -691,9 +691,7 @@ module pcp_core #(
 
   output_port u_out (
     .clk        (core_clk),
-    .data_clk   (comb_clk),
-    .rst_ctrl_n (rst_ctrl_n),
-    .rst_dp_n   (rst_dp_n),
+    .rst_n      (rst_ctrl_n),
     .scan_en    (scan_en),
     .word_valid (word_valid),
     .word_first (word_first),

@@ -29,6 +29,7 @@ module phase_estimator_tb;
   phase_estimator dut (.*);
 
   int     errors = 0;
+  bit     print_results = 1'b0;
   int     estimates = 0;
   int     rotations = 0;
   int     worst_latency = 0;
@@ -36,9 +37,6 @@ module phase_estimator_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if ($test$plusargs("trace") && (dut.state != 0)) begin
-      $display("%0d st %0d step %0d x %0d y %0d z %0d sum %h %h", cycle, dut.state, dut.step, dut.x, dut.y, dut.z, dut.norm_i, dut.norm_q);
-    end
   end
 
   task automatic fail(input string text);
@@ -70,13 +68,22 @@ module phase_estimator_tb;
       ref_phase = 0;
       return;
     end
-    s = 0;
-    while (((ci >>> s) < -(64'sd1 <<< 22)) || ((ci >>> s) > (64'sd1 <<< 22) - 1)
-        || ((cq >>> s) < -(64'sd1 <<< 22)) || ((cq >>> s) > (64'sd1 <<< 22) - 1)) begin
-      s++;
+    // the one scale, negative for a weak product, that puts both parts in
+    // 23 signed bits and one of them outside 22
+    s = 99;
+    for (int k = -22; k <= 44; k++) begin
+      x = (k >= 0) ? (ci >>> k) : (ci <<< -k);
+      y = (k >= 0) ? (cq >>> k) : (cq <<< -k);
+      if ((x >= -(64'sd1 <<< 22)) && (x < (64'sd1 <<< 22)) && (y >= -(64'sd1 <<< 22)) && (y < (64'sd1 <<< 22))
+          && ((x < -(64'sd1 <<< 21)) || (x >= (64'sd1 <<< 21)) || (y < -(64'sd1 <<< 21)) || (y >= (64'sd1 <<< 21)))) begin
+        if (s != 99) begin
+          fail("two scales fit");
+        end
+        s = k;
+      end
     end
-    x = ci >>> s;
-    y = cq >>> s;
+    x = (s >= 0) ? (ci >>> s) : (ci <<< -s);
+    y = (s >= 0) ? (cq >>> s) : (cq <<< -s);
     if (x < 0) begin
       x = -x;
       y = -y;
@@ -188,6 +195,9 @@ module phase_estimator_tb;
     end
     cordic(sum_i, sum_q, want_rc, want_rs, want_phase);
     estimates++;
+    if (print_results) begin
+      $display("ESTIMATE %0d %0d %0d %0d %0d", sum_i, sum_q, signed'(rc), signed'(rs), phase);
+    end
     if ((int'(signed'(rc)) != want_rc) || (int'(signed'(rs)) != want_rs) || (int'(phase) != want_phase)) begin
       fail($sformatf("%s: C = %0d %0d gave rc %0d rs %0d phase %0d, expected %0d %0d %0d", where, sum_i, sum_q,
                      signed'(rc), signed'(rs), phase, want_rc, want_rs, want_phase));
@@ -306,6 +316,7 @@ module phase_estimator_tb;
   longint terms [8][3];
 
   initial begin
+    print_results = $test$plusargs("print");
     repeat (5) @(negedge clk);
     rst_n <= 1'b1;
     repeat (5) @(negedge clk);
@@ -329,6 +340,32 @@ module phase_estimator_tb;
     sum_i = 0;
     sum_q = 0;
     finish_and_check(1, "stray products");
+
+    // weak products, scaled up
+    terms = '{default: '{default: 0}};
+    terms[0] = '{1, 0, 1};
+    directed(terms, "C = 1");
+    terms[0] = '{-1, 0, 1};
+    directed(terms, "C = -1");
+    terms[0] = '{0, 1, 1};
+    directed(terms, "C = j");
+    terms[0] = '{0, -1, 1};
+    directed(terms, "C = -j");
+    terms[0] = '{3, -5, 1};
+    directed(terms, "C = 3 - 5j");
+    terms[0] = '{32767, 0, 64};
+    terms[1] = '{63, 0, 1};
+    directed(terms, "CI = 2^21 - 1");
+    terms[1] = '{0, 0, 0};
+    terms[0] = '{-32768, 0, -64};
+    directed(terms, "CI = 2^21");
+    terms[0] = '{-32768, 0, 64};
+    directed(terms, "CI = -2^21");
+    terms[1] = '{-1, 0, 1};
+    directed(terms, "CI = -2^21 - 1");
+    terms[1] = '{0, 0, 0};
+    terms[0] = '{-1, 32767, 64};
+    directed(terms, "CQ near 2^21");
 
     // normalisation edges
     terms = '{default: '{default: 0}};
@@ -356,14 +393,14 @@ module phase_estimator_tb;
     directed(terms, "CI = 2^31");
 
     // full scale over a whole gate of eight elements: CI = 2^42
-    random_estimate(256, 0, 8, "full scale gate");
+    random_estimate(256, 0, 18, "full scale gate");
     rotate(40, 1'b1);
 
     // random estimates
     for (int n = 0; n < 300; n++) begin
       pair_elem_en <= ($urandom_range(0, 3) == 0) ? 8'hff : 8'($urandom_range(1, 255));
       @(negedge clk);
-      random_estimate($urandom_range(1, 6), (n % 5 == 0) ? 1 : (n % 7 == 0) ? 2 : 3, 8, $sformatf("random %0d", n));
+      random_estimate($urandom_range(1, 6), (n % 5 == 0) ? 1 : (n % 7 == 0) ? 2 : 3, 18, $sformatf("random %0d", n));
       if (n % 20 == 0) begin
         rotate(30, n % 40 == 0);
       end
@@ -411,7 +448,7 @@ module phase_estimator_tb;
     end
     pair_elem_en <= 8'hff;
     @(negedge clk);
-    random_estimate(4, 3, 8, "after aborts");
+    random_estimate(4, 3, 18, "after aborts");
 
     $display("phase_estimator_tb: %0d estimates, %0d rotations, est_finish to est_done at most %0d cycles",
              estimates, rotations, worst_latency);

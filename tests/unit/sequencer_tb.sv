@@ -174,6 +174,7 @@ module sequencer_tb;
   logic [3:0] tap_bands = 4'd0;
   longint line_write_due = -1;
   longint stream_fell_at = -100;
+  longint stream_read_from = 0;
 
   // firing monitor
   bit     firing_on = 1'b0;
@@ -224,10 +225,6 @@ module sequencer_tb;
           want_state[outcome] = A_RUN;
           want_fire[outcome] = 0;
           want_pair[outcome] = 0;
-        end else if ((prev_state == WAIT_B) && ok && (prev_elem_en != 0)) begin
-          want_state[outcome] = A_RUN;
-          want_fire[outcome] = 0;
-          want_pair[outcome] = 1;
         end else begin
           want_state[outcome] = prev_state;
           want_fire[outcome] = 1;
@@ -445,6 +442,11 @@ module sequencer_tb;
         fail("band clock stopped before the line write");
       end
 
+      // the stream reads its bands from the second edge after its start
+      if (streaming && (cycle >= stream_read_from) && ((band_q & stream_bands) != stream_bands)) begin
+        fail($sformatf("band clock off while the stream reads it: band_q %b stream %b from %0d", band_q, stream_bands, stream_read_from));
+      end
+
       // the output registers clear after a stream
       if ((cycle - stream_fell_at >= 1) && (cycle - stream_fell_at <= 4) && !comb_q) begin
         fail("comb clock stopped before the output registers cleared");
@@ -498,6 +500,7 @@ module sequencer_tb;
         end
         streams++;
         stream_t0 = cycle;
+        stream_read_from = cycle + 2;
         first_word_at = -1;
         first_word_due = cycle + FIRST_WORD;
         stream_end_due = cycle + stream_length;

@@ -103,9 +103,7 @@ module stream_engine_tb;
 
   output_port u_out (
     .clk        (clk),
-    .data_clk   (clk),
-    .rst_ctrl_n (rst_ctrl_n),
-    .rst_dp_n   (rst_dp_n),
+    .rst_n      (rst_ctrl_n),
     .scan_en    (scan_en),
     .word_valid (word_valid),
     .word_first (word_first),
@@ -119,6 +117,7 @@ module stream_engine_tb;
 
   longint cycle = 0;
   int     errors = 0;
+  bit     print_results = 1'b0;
 
   task automatic fail(input string text);
     errors++;
@@ -263,14 +262,25 @@ module stream_engine_tb;
 
   // outputs change only on the core edge that raises out_clk
   logic [13:0] last_out = 14'd0;
+  longint      start_at = 0;
+  int          first_word_worst = 0;
 
   always @(posedge clk) begin
-    if (rst_dp_n && ({out_data, out_frame, out_valid} != last_out) && !out_clk) begin
+    if (rst_ctrl_n && ({out_data, out_frame, out_valid} != last_out) && !out_clk) begin
       fail($sformatf("output changed on a falling out_clk: %h to %h", last_out, {out_data, out_frame, out_valid}));
     end
     last_out <= {out_data, out_frame, out_valid};
     if (!rst_ctrl_n && out_clk) begin
       fail("out_clk high in reset");
+    end
+    if (stream_start) begin
+      start_at = cycle;
+    end
+    if (out_frame && (last_out[0] == 1'b0) && print_results) begin
+      $display("FIRST %0d", cycle - start_at);
+    end
+    if (out_frame && (last_out[0] == 1'b0) && (cycle - start_at > first_word_worst)) begin
+      first_word_worst = int'(cycle - start_at);
     end
     if (stream_first_word) begin
       first_words++;
@@ -358,6 +368,17 @@ module stream_engine_tb;
     refuse_mode = mode;
     pair_elem_en = elements;
     build_frame(elements);
+    if (print_results) begin
+      $display("FRAME %h %0d %0d", elements, signed'(rc), signed'(rs));
+      for (int k = 0; k < 4; k++) begin
+        for (int a = 0; a < 512; a++) begin
+          $display("LINE %0d %0d %h", k, a, line[k][a]);
+        end
+      end
+      for (int w = 0; w < expected.size(); w++) begin
+        $display("WORD %0d %h", w, expected[w]);
+      end
+    end
     word_index = 0;
     stream_start = 1'b1;
     @(negedge clk);
@@ -380,6 +401,7 @@ module stream_engine_tb;
   endtask
 
   initial begin
+    print_results = $test$plusargs("print");
     for (int k = 0; k < 4; k++) begin
       refuse_phase[k] = 9 * k;
     end
@@ -426,12 +448,13 @@ module stream_engine_tb;
     while (word_index < 1000) begin
       @(negedge clk);
     end
-    @(posedge out_clk);
+    @(negedge out_clk);
     #1;
     rst_dp_n = 1'b0;
+    @(posedge out_clk);
     #1;
     if (out_valid || out_frame || (out_data != 12'd0)) begin
-      fail("frame not cut by the datapath reset");
+      fail("frame not cut at the first out_clk rise of the datapath reset");
     end
     frame_open = 1'b0;
     begin
@@ -451,7 +474,13 @@ module stream_engine_tb;
     estimate(4);
     run_frame(8'hff, 1, "after the datapath reset");
 
-    $display("stream_engine_tb: %0d frames, %0d values limited", frames_seen, saturations);
+    $display("stream_engine_tb: %0d frames, %0d values limited, first word at most %0d cycles after the start",
+             frames_seen, saturations, first_word_worst);
+    // the first word leaves within 0.2 us of the end of ESTIMATE, a cycle
+    // before stream_start reaches the stream
+    if (first_word_worst > 22) begin
+      fail("first word too late");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
