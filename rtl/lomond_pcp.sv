@@ -1,5 +1,5 @@
 module lomond_pcp #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic        adc_clk,
   input  logic        adc_frame,
