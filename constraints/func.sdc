@@ -1,0 +1,2 @@
+set mode func
+source constraints/lomond_pcp.sdc

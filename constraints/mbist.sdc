@@ -1,0 +1,2 @@
+set mode mbist
+source constraints/lomond_pcp.sdc

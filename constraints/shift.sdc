@@ -1,0 +1,2 @@
+set mode shift
+source constraints/lomond_pcp.sdc

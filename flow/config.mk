@@ -1,0 +1,70 @@
+PROJECT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LANES ?= 4
+
+export DESIGN_NAME = lomond_pcp
+export DESIGN_NICKNAME = lomond_pcp
+export PLATFORM = ihp-sg13g2
+export FLOW_VARIANT = lanes$(LANES)
+export NUM_CORES ?= 8
+
+# sources
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE = $(PROJECT)/constraints/func.sdc
+
+# memories and pads
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS) $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+export CORNERS = slow fast
+
+# synthesis
+# Each output port must reach its pad cell directly, so no buffer is put on a port that passes through a wrapper.
+export DONT_USE_CELLS = sg13g2_IOPad*
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export SYNTH_INSBUF = 0
+
+# floorplan
+# The buffers of ABC's area script are removed before the core is sized. The core holds the cells at the target
+# utilization after placement, whose repair added about 5% to the cell area in the first runs.
+export REMOVE_ABC_BUFFERS = 1
+export UTILIZATION = 53
+export PLACEMENT_GROWTH = 1.05
+export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT)/flow/pads.tcl
+export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT)/flow/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
+export PDN_TCL = $(PROJECT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+# Timing-driven global placement aborted once in OpenSTA (RequiredCmp::requiredsSave, during its rebuffering) on an
+# earlier netlist at LANES = 8. Where it does so again, set GPL_TIMING_DRIVEN to 0 and let the repair after
+# detailed placement carry the timing.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/supplies.tcl
+export POST_RESIZE_TCL = $(PROJECT)/flow/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/supplies.tcl
+
+# The optimizer after legalization ignores the cut rows beside the SRAMs and leaves cells inside them.
+export ENABLE_DPO = 0
+
+# clock tree
+# The kit's fanout limit of 8 binds the clock tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing and fill
+# no decap cells, which break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
