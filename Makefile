@@ -77,3 +77,15 @@ clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/lomond_pcp/$(VARIANT) $(WORK)/logs/ihp-sg13g2/lomond_pcp/$(VARIANT) \
 		$(WORK)/reports/ihp-sg13g2/lomond_pcp/$(VARIANT) $(WORK)/objects/ihp-sg13g2/lomond_pcp/$(VARIANT) \
 		$(WORK)/stages/$(VARIANT)
+
+# the test that CI runs: model, lock, design, bench and mutants, and the flow
+# through placement with its checks and the early sign-off
+.PHONY: test test-model test-signoff
+test:
+	.ci/run
+
+test-model:
+	$(PYTHON) tests/model/harness.py
+
+test-signoff:
+	signoff run signoff/lomond_pcp.toml --only lock,design,bench,mutants

@@ -1,0 +1,14 @@
+Runs
+====
+
+One row per flow run that decided something. Slack is at the slow corner (1.08 V, 125 C) in mode func, with 5% OCV and the specification's uncertainty, and with ideal clocks until the clock tree is built. Area is the standard-cell and macro area that the placer reports.
+
+============ ======== ====== ============= ======== ======== ====== ========== ===== ============= ==============================
+Run          Commit   LANES  Stage reached WNS (ns) TNS (ns) Hold   Overflow   DRC   Area (um2)    Record
+============ ======== ====== ============= ======== ======== ====== ========== ===== ============= ==============================
+synth-1      c6e8e3b  8, 4   synthesis     n/a      n/a      n/a    n/a        n/a   n/a           :doc:`synth-1`
+place-1      c6e8e3b  8      placement     -6.876   n/a      not    0          n/a   n/a           :doc:`place-1`
+place-2      506cd63  4      placement     +0.555   0        not    0          n/a   1,800,393     :doc:`place-2`
+============ ======== ====== ============= ======== ======== ====== ========== ===== ============= ==============================
+
+"not" means that hold was not repaired or judged at that stage. DRC is counted from detailed routing on.
