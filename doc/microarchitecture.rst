@@ -73,7 +73,7 @@ rst_ring_n      ring       rst_n or the ring reset detector
 rst_fwd_n       ring       rst_n (ring forwarding register and ones counter)
 =============== ========== ================================================================================
 
-u_regs, u_out's divider, u_mbist and the root gate enable registers use rst_ctrl_n. All other core logic uses rst_dp_n. In test_mode every reset_sync output is held released. All flip-flops with a reset use an asynchronous active-low reset.
+u_regs, u_out's divider, u_mbist and the root gate enable registers use rst_ctrl_n. All other core logic uses rst_dp_n. In test_mode every reset_sync output is held released. Every root gate, and every gate whose enable logic is in reset, passes the clock during reset, so that a reset held from power-up reaches the gated flip-flops in simulation as well. All flip-flops with a reset use an asynchronous active-low reset.
 
 Unit interfaces
 ---------------
@@ -83,7 +83,7 @@ Signals are named from the driving unit. "Pulse" means high for one core_clk cyc
 Capture and FIFO
 ~~~~~~~~~~~~~~~~
 
-u_capture samples each data bit on both edges (a falling-edge and a rising-edge flip-flop beside each pad), assembles frames aligned by adc_frame, and writes one 97-bit word per frame into u_fifo: bit 96 is the mark, and channel e occupies bits 12e+11 to 12e. It detects fire as the interface says, and marks the frame that the S10 rule selects. The capture gate's enable is capture_req from u_seq, synchronized by a sync_2ff beside the gate, or a hold of 32 adc_clk cycles after each strobe, so that the marked frame is written whether or not a firing runs. u_fifo presents the oldest word combinationally with fifo_empty, and u_seq pops it with fifo_pop.
+u_capture samples each data bit on both edges (a falling-edge and a rising-edge flip-flop beside each pad), assembles frames aligned by adc_frame, and writes one 97-bit word per frame (cap_word, with cap_we, on the gated capture clock cap_clk) into u_fifo: bit 96 is the mark, and channel e occupies bits 12e+11 to 12e. It detects fire as the interface says, and marks the frame that the S10 rule selects. The capture gate's enable is capture_req from u_seq, synchronized by a sync_2ff beside the gate, or a hold of 32 adc_clk cycles after each strobe, so that the marked frame is written whether or not a firing runs. u_fifo presents the oldest word combinationally (fifo_word) with fifo_empty, and u_seq pops it with fifo_pop.
 
 Sequencer
 ~~~~~~~~~
@@ -92,7 +92,7 @@ u_seq pops frames. Outside a firing it discards every frame without a mark. A fr
 
 - frm_valid (pulse), frm_first (with frame 0), frm_data[95:0] to u_nco.
 
-It counts decimated samples j from the bands' dec_valid. For each j it issues, when u_taps is idle, hist_we (pulse) with hist_waddr = j mod 64 to every band, and in the next cycle tap_start (pulse) with tap_newest = j mod 64, tap_ref = REF_A or REF_B, tap_line_we (j is in the gate), tap_line_addr[8:0] (0 to 255 for code A, 256 to 511 for code B) and tap_xprod (code B gate) to u_taps. It also drives capture_req, the root gate enables (band_clk_en[3:0], ref_clk_en, front_clk_en, comb_clk_en, one cycle before the clock is needed), the pair configuration it sampled at acceptance (pair_elem_en[7:0], pair_shift[3:0], pair_nco_freq[31:0]), est_start (pulse at B acceptance), est_finish (pulse after the last B line write), and to u_regs: seq_state[2:0], next_code, fire_drop (pulse), pair_drop (pulse).
+It counts decimated samples j from the bands' dec_valid. For each j it issues, when u_taps is idle, hist_we (pulse) with hist_waddr = j mod 64 to every band, and in the next cycle tap_start (pulse) with tap_newest = j mod 64, tap_ref = REF_A or REF_B, tap_line_we (j is in the gate), tap_line_addr[8:0] (0 to 255 for code A, 256 to 511 for code B) and tap_xprod (code B gate) to u_taps. A decimated sample is counted only once frame 7 of the firing has been passed on, so a sample left from an abandoned firing is ignored. It also drives capture_req, the root gate enables (band_clk_en[3:0], ref_clk_en, front_clk_en, comb_clk_en, one cycle before the clock is needed), the pair configuration it sampled at acceptance (pair_elem_en[7:0], pair_shift[3:0], pair_nco_freq[31:0]), est_start (pulse at B acceptance), est_finish (pulse 32 cycles after tap_last of the last B sample), est_abort (an estimate abandoned by CAP_RST or RESTART), stream_start (pulse that starts u_stream once est_done has come without an abort), and to u_regs: seq_state[2:0], next_code, fire_drop (pulse), pair_drop (pulse).
 
 NCO
 ~~~
@@ -102,7 +102,7 @@ u_nco takes frm_* and pair_nco_freq and delivers mix_valid, mix_first, mix_data[
 Taps
 ~~~~
 
-u_taps turns tap_start into 32 consecutive cycles of the tap bus, registered (this is edge 0 of the filter pipeline): tap_valid, tap_first, tap_last, tap_hist_addr[5:0], tap_ref_addr[7:0], tap_elem (LANES = 4: 0 for the even element's 16 taps, then 1 for the odd one's), and, held from tap_first to tap_last, tap_line_we, tap_line_addr[8:0] and tap_xprod. tap_busy is high from tap_start to tap_last. At LANES = 8 cycle t reads history address (newest - 31 + t) mod 64 and reference address 32 x ref + t. At LANES = 4 cycle t reads (newest - 15 + (t mod 16)) mod 64 and 32 x ref + (t mod 16).
+u_taps takes tap_start with the sequencer's tap_line_we, tap_line_addr and tap_xprod on its start_line_we, start_line_addr and start_xprod inputs, and turns it into 32 consecutive cycles of the tap bus, registered (this is edge 0 of the filter pipeline): tap_valid, tap_first, tap_last, tap_hist_addr[5:0], tap_ref_addr[7:0], tap_elem (LANES = 4: 0 for the even element's 16 taps, then 1 for the odd one's), and, held from tap_first to tap_last, tap_line_we, tap_line_addr[8:0] and tap_xprod. tap_busy is the registered tap_valid, so it rises the cycle after tap_start, and the sequencer covers that cycle itself. At LANES = 8 cycle t reads history address (newest - 31 + t) mod 64 and reference address 32 x ref + t. At LANES = 4 cycle t reads (newest - 15 + (t mod 16)) mod 64 and 32 x ref + (t mod 16).
 
 Filter pipeline
 ~~~~~~~~~~~~~~~
@@ -118,7 +118,7 @@ Edge    Stage
 5       26-bit accumulate
 ======= ==============================================================================================
 
-u_ref drives ref_tap[7:0] from its wrapper's output register, and every band registers it at edge 3. After tap_last, each band rounds its accumulators with pair_shift and, if tap_line_we was set, writes the word to its line buffer at tap_line_addr. With tap_xprod, the band then reads address tap_line_addr - 256 and raises xp_valid (pulse) with xp_a[63:0] (the A word read) and xp_b[63:0] (the B word written). The last line write of a decimated sample completes within 16 cycles of tap_last.
+u_ref drives ref_tap[7:0] from its wrapper's output register, and every band registers it at edge 3. After tap_last, each band rounds its accumulators with pair_shift and, if tap_line_we was set, writes the word to its line buffer at tap_line_addr. With tap_xprod, the band then reads address tap_line_addr - 256 and raises xp_valid (pulse) with xp_a[63:0] (the A word read) and xp_b[63:0] (the B word written). With tap_last in cycle L, the final accumulators are in L+5, the line write in L+8, the cross-product read in L+9 and xp_valid in L+11, so every write and xp_valid of a decimated sample falls within 16 cycles of tap_last.
 
 Word format
 ~~~~~~~~~~~
@@ -128,27 +128,27 @@ History and line-buffer words of pair k are {Q of element 2k+1, I of element 2k+
 Band
 ~~~~
 
-Inputs: band_clk, rst_dp_n, mix_*, hist_we, hist_waddr, the tap bus, ref_tap, pair_shift, lb_rd_req, lb_rd_addr[8:0], the MBIST bus. Outputs: dec_valid (pulse when a decimated sample is held, all bands in the same cycle), xp_valid, xp_a, xp_b, lb_rd_gnt (the request was taken this cycle, combinational), lb_rd_valid (pulse two cycles after the grant), lb_rd_data[63:0], mbist_fail. Line buffer port priority: rounding write, then the cross-product read, then the stream read.
+Inputs: band_clk, rst_dp_n, mix_valid, mix_first, mix_cos, mix_sin and the pair's 24-bit slice of mix_data, hist_we, hist_waddr, the tap bus, ref_tap, pair_shift, lb_rd_req, lb_rd_addr[8:0], the MBIST bus. Outputs: dec_valid (pulse when a decimated sample is held, all bands in the same cycle), xp_valid, xp_a, xp_b, lb_rd_gnt (the request was taken this cycle, combinational), lb_rd_valid (pulse two cycles after the grant), lb_rd_data[63:0], and bist_sel[1:0] and mbist_fail[1:0] for {line buffer, history}. dec_valid comes 13 cycles after mix_valid of frame 8j+7, and the decimated word is held until two cycles before the next dec_valid, so hist_we must come in that window. The stream's read address lb_rd_addr is shared by the four bands. Line buffer port priority: rounding write, then the cross-product read, then the stream read.
 
 Reference store
 ~~~~~~~~~~~~~~~
 
-Inputs: ref_clk, tap_valid, tap_ref_addr, coef_req (level), coef_we, coef_addr[7:0], coef_wdata[15:0], the MBIST bus. Outputs: ref_tap[7:0], coef_ack (pulse when the access is done), coef_rdata[15:0], mbist_fail. A ring access uses a cycle in which tap_valid is low.
+Inputs: ref_clk, tap_valid, tap_ref_addr, coef_req (level), coef_we, coef_addr[7:0], coef_wdata[15:0], the MBIST bus. Outputs: ref_tap[7:0], coef_ack (pulse when the access is done), coef_rdata[15:0], mbist_fail. A ring access uses the first cycle c in which tap_valid is low, and coef_ack pulses in c+3 with coef_rdata held from then. A new access starts only after coef_req has been low for a cycle.
 
 Phase estimate and stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-u_phase accumulates xp_* of the enabled elements from est_start, and after est_finish runs the CORDIC and raises est_done (pulse) with rc[15:0], rs[15:0] and phase[15:0]. u_stream then reads A and B of every enabled element through the bands' lb_rd_* ports, forms the combined samples, packs them into 12-bit words and hands them to u_out, which registers out_data, out_frame and out_valid on the core edge that raises out_clk. u_stream drives streaming (level), stream_first_word (pulse, for the acceptance rule) and frame_done (pulse after the last word). One complex 16 x 16 multiplier is shared by the cross product and the rotation.
+u_phase accumulates xp_* of the enabled elements from est_start, and after est_finish runs the CORDIC and raises est_done (pulse) with rc[15:0], rs[15:0] and phase[15:0]. u_stream then reads A and B of every enabled element through the bands' lb_rd_* ports, forms the combined samples, packs them into 12-bit words and hands them to u_out, which registers out_data, out_frame and out_valid on the core edge that raises out_clk. u_stream drives streaming (level), stream_first_word (pulse, for the acceptance rule) and frame_done (pulse after the last word). One complex 16 x 16 multiplier inside u_phase is shared by the cross product and the rotation (rot_valid, rot_bi, rot_bq to it, rot_out_valid, rot_bri, rot_brq back to u_stream). It is half-rate, with two real multipliers giving one complex product every two cycles, against one needed every 4.6 cycles for the cross product and every 5.3 cycles for the stream. u_stream hands one word per out_clk period to u_out (word_valid, word_first, word_data) on u_out's out_phase, reports the bands it reads (stream_bands) for the band clock enables, and sends the first word 18 to 21 cycles after stream_start. u_out's output registers are reset by rst_ctrl_n only and loaded on core_clk through a local gate, so CORE_RST ends a frame at the next rising edge of out_clk.
 
 Registers and ring
 ~~~~~~~~~~~~~~~~~~
 
-u_ring and u_regs use a four-phase handshake. u_ring raises ring_req with ring_we, ring_addr[7:0] and ring_wdata[31:0] held stable. u_regs synchronizes ring_req, performs the access, holds reg_rdata[31:0] and reg_ok, and raises reg_ack. u_ring synchronizes reg_ack, takes the data, and drops ring_req, after which u_regs drops reg_ack. u_ring begins a new access only when the synchronized reg_ack is low. reg_ok is 0 for a refused access. u_regs drives the configuration (ctrl_elem_en, ctrl_core_rst, ctrl_cap_rst, ctrl_mbist_en, gate_delay, nco_freq, ref_a, ref_b, shift), the command pulses (cmd_restart, cmd_clear, cmd_mbist_start) and the coefficient access to u_ref.
+u_ring and u_regs use a four-phase handshake. u_ring raises ring_req with ring_we, ring_addr[7:0] and ring_wdata[31:0] held stable. u_regs synchronizes ring_req, performs the access, holds reg_rdata[31:0] and reg_ok, and raises reg_ack. u_ring synchronizes reg_ack, takes the data, and drops ring_req, after which u_regs drops reg_ack. u_ring begins a new access only when the synchronized reg_ack is low. reg_ok is 0 for a refused access. u_regs also drives coef_lock, a registered copy of mbist_busy that u_ring synchronizes, so that a COEF_DATA write during MBIST gets ACK = 0 at the end of its frame. u_ring drives ring_rst_req from its ones counter to u_resets. u_regs drives the configuration (ctrl_elem_en, ctrl_core_rst, ctrl_cap_rst, ctrl_mbist_en, gate_delay, nco_freq, ref_a, ref_b, shift), the command pulses (cmd_restart, cmd_clear, cmd_mbist_start) and the coefficient access to u_ref.
 
 MBIST
 ~~~~~
 
-u_mbist drives one bus to the nine collars: bist_sel[8:0] (one-hot SRAM), bist_men, bist_wen, bist_ren, bist_addr[8:0], bist_wbg (write background: every data bit equal to it), bist_ebg (expected background) and bist_clear. Each collar registers the bus beside its SRAM, drives the A_BIST_* pins and A_BIST_EN, compares the read data with the expected background at the right cycle, and holds a sticky mbist_fail. u_mbist holds A_BIST_EN steady with no access for two cycles before and after it changes, requests the clocks of the SRAM under test (mbist_clk_req[8:0]), and reports mbist_busy, mbist_done and the fail flags to u_regs.
+u_mbist drives one bus to the nine collars: bist_sel[8:0] (one-hot SRAM), bist_men, bist_wen, bist_ren, bist_addr[8:0], bist_wbg (write background: every data bit equal to it), bist_ebg (expected background) and bist_clear. The root gate of u_mbist is enabled by CTRL.MBIST_EN or mbist_busy. Each collar registers the bus beside its SRAM, drives the A_BIST_* pins and A_BIST_EN, compares the read data with the expected background at the right cycle, and holds a sticky mbist_fail. For a read on the bus in cycle c, the collar registers it at the end of c, the SRAM reads at the end of c+1, the wrapper captures the word at the end of c+2, the collar compares it at the end of c+3, and mbist_fail is high from c+4. u_mbist samples the flags at c+7. u_mbist holds A_BIST_EN steady with no access for two cycles before and after it changes, requests the clocks of the SRAM under test (mbist_clk_req[8:0], ORed into the band and reference root gate enables), and reports mbist_busy, mbist_done and the fail flags to u_regs.
 
 SRAM wrappers
 ~~~~~~~~~~~~~
