@@ -1,7 +1,7 @@
 Lomond-PCP design review
 ========================
 
-This table records the faults found by working concrete cases through the plan of Lomond-PCP: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault is given with its failing case and severity, and each is either fixed in the plan or answered with the reason for leaving it. The last column names the test or run that covers it. Bench runs are runs of the testbench lomond_pcp_tb, and items marked planned are not yet written or run.
+This table records the faults found by working concrete cases through the plan of Lomond-PCP: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault is given with its failing case and severity, and each is either fixed in the plan or answered with the reason for leaving it. The last column names the bench run, script or flow run that shows the fix. The bench runs and the placement runs named here have been run and pass. The sign-off checks named for crossings, timing at both corners, electrical limits and port skew need the routed layout and have not been run yet.
 
 Plan review
 -----------
@@ -19,52 +19,52 @@ Plan review
      - A fire in the phase-estimate window was accepted without an overtaking test, and at the shortest gate delay its A writes passed the stream's reads from sample 181 on. A second fire in a pre-roll became code B with no line A. A code B fire dropped inside an A gate left every later pair with swapped codes, because the code advanced only on accepted fires.
      - high
      - The code follows the count of every fire strobe since reset or CMD.RESTART, as the pulser counts. A code A strobe is accepted only in IDLE and a code B strobe only in WAIT_B. While a frame streams, which it does from the end of the phase estimate on, a strobe is accepted only if the new gate's first write comes at least 13.5 us after the stream's first word. A pair with a dropped strobe yields no frame, and FIRE_DROPS and PAIR_DROPS count the events.
-     - early_fires (planned): fires in a pre-roll, in a gate, in the phase estimate, early and late in a stream, and a dropped B, checking every frame, the codes of the following pairs and both counters
+     - early_fires: fires in a pre-roll, in a gate, in the phase estimate, early and late in a stream, and a dropped B, checking every frame, the codes of the following pairs and both counters
    * - R2
      - The pair budget left out the gate delay. B fire to last word is the gate delay plus about 178 us, at least 189 us, not 178 us.
      - medium
      - pair_cycles is given at the shortest gate delay (21,913 cycles at the interface's bounds, about 21,788 expected), and the longest gate delay is derived from the firing interval (R15).
-     - FIGURE pair_cycles of full_load (planned) against 23,000 cycles, long_gate (planned)
+     - FIGURE pair_cycles of full_load against 23,000 cycles, long_gate
    * - R3
      - Two converter FIFOs with separate pointer synchronizers could deliver converter 0's frame a cycle before converter 1's, so pairs 2 and 3 would write their history a cycle late against the shared tap broadcast.
      - medium
      - One FIFO carries the 96-bit frame of both converters with its mark.
-     - drift (planned), with an assertion that all four pairs write their history SRAM in the same cycle while adc_clk drifts against core_clk
+     - drift, which compares every word of a pair's frame with the model while adc_clk drifts by 0.15% against core_clk; a one-cycle skew between pairs would change the compressed samples. The bench may not reach inside the design, so the same-cycle history write is not asserted directly
    * - R4
      - A ring reset by holding ring_din high did not reach the rest of the chain. Part 0 entered reset after N ones and its ring_dout fell to its reset value, so parts 1 to 7 never saw N ones. A data word of all ones could also reset a part in mid-frame.
      - medium
      - The ring reset takes 128 ring_clk cycles of ones, more than the 33 of any legal frame. The forwarding register lies outside the ring reset and keeps forwarding, so the host holds ring_din high for 128 + P cycles in a chain of P parts.
-     - ring (planned): ring_dout follows a held-high ring_din, the port resets after 128 cycles, and a write of 0xFFFFFFFF causes no reset
+     - ring: ring_dout follows a held-high ring_din, the port resets after 128 cycles, and a write of 0xFFFFFFFF causes no reset
    * - R5
      - The reason given for refusing LANES = 5 to 7 was wrong. The work per decimated sample is 32 cycles for every LANES value. The real limit is one history word, two elements, per cycle.
      - low
      - The specification (section Size) gives that reason. The RTL accepts 4 and 8 and stops elaboration on any other value.
-     - first synthesis and the bench at LANES = 4 and 8 (planned)
+     - synth-1 run, and the bench passing at LANES = 4 and 8
    * - R6
      - The capture unit's root gate enable crossed from core_clk to adc_clk without a synchronizer. Its change at any phase of adc_clk inside the gate's latch window could clip a converter clock edge at every fire, and the crossings check fails it.
      - medium
      - capture_req crosses as a level through a sync_2ff beside the gate, and a hold of 32 adc_clk cycles after each strobe keeps the gate open for the marked frame. The 40 to 60 ns of the synchronizer are counted in the pre-roll.
-     - sign-off crossings check with the synchronizer listed, drift (planned)
+     - sign-off crossings check with the synchronizer listed, drift
    * - R7
      - fire held high through the release of a core reset looked like a rising edge two cycles later and started a firing. A bounce 5 us after a fire became code B.
      - medium
      - fire is armed only after six low samples following reset. A strobe needs six high samples, so pulses under 100 ns are ignored and pulses of 130 ns or longer are taken, whatever the fire path's delay of up to 10 ns, and the input re-arms after six low samples. A code B strobe in A_RUN is dropped and counted.
-     - resets (planned) with fire held high across each release, early_fires (planned)
+     - resets with fire held high across each release, early_fires
    * - R8
      - LANES = 5 to 7 lie inside the accepted range of 4 to 8, and a tap-major schedule could fit them in 32 cycles.
      - medium
      - No change. The specification accepts sizes from 4 to 8 but does not ask for every value. The size rule chooses between 4 and 8, and a second schedule would add control logic and test cost for a size that the rule does not pick.
-     - cell counts at LANES = 4 and 8 recorded at the first synthesis (planned)
+     - synth-1 run: 46,422 and 53,656 logic cells
    * - R9
      - A 20-bit complex product overflows at full scale. (-32768 - 32768j)(-8 - 8j) has an imaginary part of 524,288, one past the 20-bit range.
      - medium
      - Products are 21 bits and accumulators 26 bits.
-     - overflow (planned) with full-scale negative samples against a reference of all -8 taps, the model's unit test test_full_scale_product_does_not_wrap
+     - the model's unit test test_full_scale_product_does_not_wrap for the full-scale product itself; the bench's overflow run, with the largest case that converter data can reach (decimated samples of -16,372 + 16,372j against all -8 - 8j taps, accumulator 8,382,464), since the demodulator keeps the magnitude of a decimated sample under about 46,320 and the 21-bit product is not reachable from the ports
    * - R10
      - Two 784 um strips side by side per band with three routing channels took 120 + 784.48 + 60 + 784.48 = 1,749 um of a 1,780 um core, leaving 31 um for the east channel and every halo. Vertical routes existed only in the channels, and the north edge was lined with strips.
      - high
      - One column of stacked strips, the history SRAM below in MX and the line buffer above in R0 with a 189 um street between, with open floor west and east and the north signal pads over the west floor.
-     - first placement and global route at 53% utilization with overflow reported (planned), floorplan script on macro positions, orientations and pin sides (planned)
+     - place-2 run: 52.9% utilization, global route with no overflow (13.2% usage); scripts/check_floorplan.py on macro positions, orientations, pin sides and pad order
    * - R11
      - A 5 pF load on every output exceeds the output pad's declared capacitance. sg13g2_IOPadOut16mA declares 2.10 pF at the slow corner (the 30 mA pad 2.63 pF), so all 16 outputs fail the capacitance check.
      - high
@@ -74,12 +74,12 @@ Plan review
      - The converter hold budget ignored the input pad's slow falling arc. Against the rising data arc it leaves about 0.4 ns of tree latency for a falling-edge flop at the slow corner, where the plan allowed 1.13 ns.
      - medium
      - The budget is given per arc and corner (specification, section Converter capture). A falling-edge scan flop holding a rising bit allows 0.50 ns of tree at the slow corner and 0.73 ns at the fast corner, and every data bit gets a delay sized from the built adc_clk tree.
-     - sign-off setup and hold on adc_data and adc_frame at the slow and fast corners, port-skew script on the capture flops (planned)
+     - sign-off setup and hold on adc_data and adc_frame at the slow and fast corners, port-skew script on the capture flops
    * - R13
      - The instance estimate was low. A 16 x 4 complex lane with accumulators, rounding and registers is 1,500 to 1,750 instances, so eight lanes take 12,000 to 14,000, not 8,000, and LANES = 8 comes to about 37,000.
      - medium
      - Rounding is shared per pair band, SRAM input hold cells are counted, the estimate is 37,600 at LANES = 8, and LANES is set at the first synthesis to whichever of 4 and 8 comes nearest 32,000. The model and the testbench work at both.
-     - first synthesis counts at LANES = 8 and 4, recorded in runs (planned)
+     - synth-1 run
 
 Interface cases
 ---------------
@@ -99,24 +99,24 @@ A second set of cases was worked through the frame marking, the gate timing, the
      - The A and B lines of a pair could start on different converter frames, so their sidelobes would not cancel. The decimator counts and the NCO phase were not cleared at a fire, stale frames could wait in the FIFO, and a fire that crossed to the core and back landed on a frame that depended on the clock phase.
      - high
      - fire is synchronized and filtered in the free-running adc_clk domain and marks one converter frame by a fixed rule (the first frame launched on or after S10). The mark travels through the FIFO with its frame. On it older frames are discarded and the NCO phase and the decimators are cleared.
-     - full_load, drift and early_fires (planned), each comparing every frame exactly with the model
+     - full_load, drift and early_fires, each comparing every frame exactly with the model
    * - R15
      - At the longest gate delay of the first plan (118 us) with fires every 200 us, every code A fire after the first pair was dropped. The B gate ended 199.92 us after its fire, which left 9 core cycles for the filter latency and the phase estimate before the next A fire.
      - high
      - The longest gate delay is 356 decimated samples (113.92 us), derived from the firing interval with the last line write within 1.0 us of the last gate frame, and it keeps 2.15 us for fire jitter (specification, section Longest gate delay). A larger value is stored as 356.
-     - long_gate (planned), consecutive pairs at 5 kHz at GATE_DELAY = 356, every pair yielding a frame, and ring (planned), a write of 357 reading back 356
+     - long_gate, consecutive pairs at 5 kHz at GATE_DELAY = 356, every pair yielding a frame, and ring, a write of 357 reading back 356
    * - R16
      - The combined sample (A + rotated B) / 2 could exceed 16 bits and wrap, inverting a strong echo. A = 32767 + 0j and B = 32767 - 32767j with a rotation of +45 degrees give an I of 39,553.
      - medium
      - The rotation and the sum keep full width, and I and Q are each saturated to 16 bits.
-     - overflow (planned), the model's unit test test_combine_saturates_not_wraps
+     - overflow, the model's unit test test_combine_saturates_not_wraps
    * - R17
      - Resetting the capture unit or the core alone left the FIFO's Gray pointers inconsistent. A 3-bit pointer jumping from 5 to 0 changes three Gray bits at once, and the other side could read a valid-looking frame with shifted samples.
      - high
      - CTRL.CORE_RST and CTRL.CAP_RST both clear both sides of the FIFO together, and both last at least 1 us, far longer than either synchronizer. A pair in progress is abandoned and counted in PAIR_DROPS by either reset. No fire is taken during either reset.
-     - resets (planned)
+     - resets
    * - R18
      - A coefficient load through the ring collided with the filter's tap reads of the single-port reference SRAM.
      - medium
      - A COEF_DATA access waits for a cycle without a tap read, at most 33 core cycles, and its ring frame is acknowledged only when it is done. The filter never sees a wrong tap and no access is lost.
-     - coef_during_gate (planned)
+     - drift: reads of the running reference in the A gate, and a load and readback of reference 7 in the B gate, with the frame exact

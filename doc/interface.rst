@@ -106,7 +106,7 @@ CTRL.CAP_RST set in B_RUN or ESTIMATE     IDLE                        0         
 CTRL.CORE_RST set in A_RUN to ESTIMATE    IDLE                        0            +1
 ========================================= =========================== ============ ============
 
-A code B strobe in IDLE, B_RUN or ESTIMATE belongs to a pair that was already counted when its code A strobe was dropped. A strobe during B_RUN or ESTIMATE is dropped, and the pair in progress still yields its frame. CMD.RESTART in ESTIMATE restarts only the code count, and the pair yields its frame.
+CORE_RST and CAP_RST set in the same write count the pair once. A code B strobe in IDLE, B_RUN or ESTIMATE belongs to a pair that was already counted when its code A strobe was dropped. A strobe during B_RUN or ESTIMATE is dropped, and the pair in progress still yields its frame. CMD.RESTART in ESTIMATE restarts only the code count, and the pair yields its frame.
 
 A firing
 ~~~~~~~~
@@ -241,7 +241,7 @@ After rst_n or a ring reset ends, a part takes a START bit only after it has rec
 Registers
 ---------
 
-Registers are 32 bits wide. Bits not listed read 0 and ignore writes. Addresses not listed read 0, ignore writes and are acknowledged.
+Registers are 32 bits wide. Bits not listed read 0 and ignore writes. A clamp applies to the field alone, so a write of 0xFFFFFE64 to GATE_DELAY stores 100. Addresses not listed read 0, ignore writes and are acknowledged.
 
 ======= =========== ====== =======================================================================================
 Address Name        Access Fields
@@ -270,12 +270,12 @@ CMD.RESTART makes the next strobe code A and ends a pair in progress as the tabl
 Reference store access
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The reference store has one port, which the matched filter reads in 32 of every 36.8 core cycles during a firing. A COEF_DATA access waits for the first cycle in which the filter does not read, at most 33 core cycles, and the ring frame is acknowledged only when it is done. The filter therefore never sees a lost or wrong tap, and no access is lost. A write to a reference that the running pair uses changes its taps from some compressed sample on, so the host loads only references that REF_A and REF_B of the running pair do not select. While MBIST runs, COEF_DATA accesses are refused: a read returns 0 with ACK = 0, a write is not performed, and COEF_ADDR does not advance. A write that arrives within 200 ns after MBIST_START may be acknowledged, and is then overwritten by the test. A read that misses the GAP still advances COEF_ADDR once it completes, so the host sets COEF_ADDR again before it repeats the read.
+The reference store has one port, which the matched filter reads in 32 of every 36.8 core cycles during a firing. A COEF_DATA access waits for the first cycle in which the filter does not read, at most 33 core cycles. A read frame is acknowledged only when the data are read. A write frame is acknowledged when it is taken, at its last bit, and the write completes within 1 us after it. The filter therefore never sees a lost or wrong tap, and no access is lost. A write to a reference that the running pair uses changes its taps from some compressed sample on, so the host loads only references that REF_A and REF_B of the running pair do not select. While MBIST runs, COEF_DATA accesses are refused: a read returns 0 with ACK = 0, a write is not performed, and COEF_ADDR does not advance. A write that arrives within 200 ns after MBIST_START may be acknowledged, and is then overwritten by the test. A read that misses the GAP still advances COEF_ADDR once it completes, so the host sets COEF_ADDR again before it repeats the read.
 
 MBIST
 ~~~~~
 
-With CTRL.MBIST_EN = 1, fires are dropped. CMD.MBIST_START with MBIST_EN = 1 starts a March C- test of all nine SRAMs once the sequencer is IDLE and no frame streams. The SRAMs are tested one at a time at the core clock rate. MBIST.BUSY is 1 while it runs, and DONE rises with the fail flags valid when it ends, within 300 us. MBIST overwrites every SRAM, so the references must be loaded again afterwards. A new MBIST_START clears DONE and the flags.
+With CTRL.MBIST_EN = 1, fires are dropped. CMD.MBIST_START with MBIST_EN = 1 starts a March C- test of all nine SRAMs once the sequencer is IDLE and no frame streams. The SRAMs are tested one at a time at the core clock rate. MBIST.BUSY is 1 from MBIST_START, including the wait for IDLE, while it runs, and DONE rises with the fail flags valid when it ends, within 300 us. MBIST overwrites every SRAM, so the references must be loaded again afterwards. A new MBIST_START clears DONE and the flags.
 
 Resets
 ------

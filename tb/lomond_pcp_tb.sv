@@ -78,7 +78,7 @@ module lomond_pcp_tb;
   real watchdog_ns = 2.0e6;
 
   // The caller is held after the verdict, so that nothing prints after it.
-  bit never = 1'b0;
+  event never;
 
   task automatic fail(string reason);
     if (!finished) begin
@@ -87,7 +87,7 @@ module lomond_pcp_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    wait (never);
+    @(never);
   endtask
 
   task automatic note(string text);
