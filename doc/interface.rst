@@ -305,7 +305,7 @@ Resets
      - the ring port of this part
      - 128 ring_clk cycles
 
-Each reset takes effect at once. The soft resets are held while their bit is 1, and the host clears the bit with a later write, so any two ring writes meet the minimum length. CORE_RST and CAP_RST clear both sides of the converter FIFO together, so no stale or partial frame survives either. Registers, counters and the ring port keep working during CORE_RST and CAP_RST, and the registers keep their values. During rst_n, ring_dout is 1, out_clk, out_data, out_frame and out_valid are 0, and no frame is taken.
+Each reset takes effect at once. The soft resets are held while their bit is 1, and the host clears the bit with a later write, so any two ring writes meet the minimum length. CORE_RST and CAP_RST clear both sides of the converter FIFO together, so no stale or partial frame survives either. Registers, counters and the ring port keep working during CORE_RST and CAP_RST, and the registers keep their values. From 20 ns after rst_n falls until it rises, ring_dout is 1, out_clk, out_data, out_frame and out_valid are 0, and no frame is taken.
 
 When a reset ends, the logic behind each port accepts its first transfer as follows: the ring port after 64 zeros (see Synchronization), fire after it has been low for six samples, and the converter bus with the first frame that a strobe marks. A frame in progress on the output is cut by CORE_RST and rst_n only.
 

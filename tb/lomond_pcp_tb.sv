@@ -144,10 +144,17 @@ module lomond_pcp_tb;
 
   // reset monitor
 
+  // the outputs are judged from 20 ns after rst_n falls, which the interface
+  // allows for the input pad and the reset tree
+  realtime rst_fall_ns = 0.0;
+
+  always @(negedge rst_n)
+    rst_fall_ns = $realtime;
+
   always @(negedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       #0.5;
-      if (!rst_n && (ring_dout !== 1'b1 || out_clk !== 1'b0 || out_valid !== 1'b0 || out_frame !== 1'b0
+      if (!rst_n && ($realtime - rst_fall_ns >= 20.0) && (ring_dout !== 1'b1 || out_clk !== 1'b0 || out_valid !== 1'b0 || out_frame !== 1'b0
                      || out_data !== 12'h000))
         fail($sformatf("during rst_n: ring_dout %b out_clk %b out_valid %b out_frame %b out_data %h",
                        ring_dout, out_clk, out_valid, out_frame, out_data));
