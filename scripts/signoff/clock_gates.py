@@ -27,8 +27,11 @@ def unit_of(instance, depth=2):
     return ".".join(parts[:min(depth, len(parts) - 1)]) or "(top)"
 
 
+def tied_high(net, drivers):
+    return net == "1'b1" or drivers.get(net, ("", ""))[1].startswith("sg13g2_tiehi")
+
+
 def trace(netlist, drivers, inputs, net, memo):
-    """The clock root of a net and the number of gates between them."""
     chain = []
     seen = set()
     while True:
@@ -53,11 +56,15 @@ def trace(netlist, drivers, inputs, net, memo):
         path, master = driver
         pins = netlist.cells[path][1]
         if GATE.match(master):
-            chain.append(("gate", path))
+            # a gate whose enable is tied high passes every edge and counts as a buffer
+            tied = [pin for pin in ("GATE", "SCE") if pin in pins and tied_high(pins[pin][1], drivers)]
+            if not tied:
+                chain.append(("gate", path))
             net = pins["CLK"][1] if "CLK" in pins else f"unconnected clock of {path}"
             continue
         if TREE.match(master):
-            sources = [bit for pin, (direction, bit) in pins.items() if direction in ("input", "inout") and pin not in SUPPLIES]
+            sources = [bit for pin, (direction, bit) in pins.items()
+                       if direction in ("input", "inout") and pin not in SUPPLIES]
             if len(sources) != 1:
                 gates, root = 0, f"{master} {path} with {len(sources)} inputs"
                 break
@@ -77,7 +84,7 @@ def check(options):
     work = common.work_folder(NAME, options.work)
     source = Path(options.netlist).resolve()
     common.need_files(source)
-    models = common.STDCELL_MODELS[1:] + common.IO_MODELS + [common.SRAM_DIR / f"verilog/{macro}.v" for macro in common.SRAM_MACROS]
+    models = common.STDCELL_MODELS[1:] + common.IO_MODELS + common.SRAM_MODELS[1:]
     common.need_files(*models)
     netlist = Netlist([common.netlist_of(source, work)], options.top, models)
     netlist.resolve()
@@ -125,9 +132,9 @@ def check(options):
     report = Path(options.report) if options.report else work / f"{source.stem}.txt"
     lines = [f"netlist {source}", f"flip-flops {len(flops)}, behind a clock gate {len(gated)} ({coverage:.1f}%), "
              f"clock gates {gate_count}, latches {latches}", "", "by clock root (gated / all)"]
-    lines += [f"  {root:40s} {counts['gated']:6d} / {counts['gated'] + counts['ungated']}" for root, counts in sorted(per_root.items())]
+    lines += [f"  {root:40s} {counts['gated']:6d} / {sum(counts.values())}" for root, counts in sorted(per_root.items())]
     lines += ["", "by unit (gated / all)"]
-    lines += [f"  {unit:40s} {counts['gated']:6d} / {counts['gated'] + counts['ungated']}" for unit, counts in sorted(per_unit.items())]
+    lines += [f"  {unit:40s} {counts['gated']:6d} / {sum(counts.values())}" for unit, counts in sorted(per_unit.items())]
     lines += ["", "ungated flip-flops by register (clock root, register, bits)"]
     lines += [f"  {root:12s} {group:70s} {len(members)}" for (root, group), members in sorted(groups.items())]
     report.write_text("\n".join(lines) + "\n")

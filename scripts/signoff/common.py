@@ -10,14 +10,18 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-STDCELL_MODELS = [PDK / "libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v", PDK / "libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"]
+THREADS = 4
+
+# kit models
+STDCELL_MODELS = [PDK / "libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v",
+                  PDK / "libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"]
 IO_MODELS = [PDK / "libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 SRAM_DIR = PDK / "libs.ref/sg13g2_sram"
-SRAM_MODELS = [SRAM_DIR / "verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"] + [
-    SRAM_DIR / f"verilog/{name}.v" for name in
-    ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist")]
 SRAM_MACROS = ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist")
-THREADS = 4
+SRAM_MODELS = [SRAM_DIR / "verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"] + [
+    SRAM_DIR / f"verilog/{macro}.v" for macro in SRAM_MACROS]
+
+# liberty corners: cells, pads, SRAMs
 CORNERS = {"typ": ("typ_1p20V_25C", "typ_1p2V_3p3V_25C", "typ_1p20V_25C"),
            "slow": ("slow_1p08V_125C", "slow_1p08V_3p0V_125C", "slow_1p08V_125C"),
            "fast": ("fast_1p32V_m40C", "fast_1p32V_3p6V_m40C", "fast_1p32V_m55C")}
@@ -29,15 +33,17 @@ class CannotRun(Exception):
 
 def liberty(corner):
     cells, pads, memories = CORNERS[corner]
-    files = [PDK / f"libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_{cells}.lib", PDK / f"libs.ref/sg13g2_io/lib/sg13g2_io_{pads}.lib"]
+    files = [PDK / f"libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_{cells}.lib",
+             PDK / f"libs.ref/sg13g2_io/lib/sg13g2_io_{pads}.lib"]
     files += [SRAM_DIR / f"lib/{macro}_{memories}.lib" for macro in SRAM_MACROS]
     need_files(*files)
     return files
 
 
-# Verilator runs the kit's edge-triggered primitives with blocking updates, so that a flip-flop sees the new Q of the
+# verilator runs the kit's edge-triggered primitives with blocking updates, so a flip-flop sees the new Q of the
 # flip-flop before it on the same edge, and it leaves the delayed reset of $recrem undriven, which holds every
-# flip-flop in reset. The kit's flip-flops are therefore replaced by these, with the same pins and function.
+# flip-flop in reset. netlist simulations in verilator therefore take these flip-flops, with the kit's pins and
+# function.
 FLIP_FLOPS = """
 module sg13g2_{name} (output reg Q,{q_n} input CLK, input D, input RESET_B{scan}{set});
 {q_n_assign}  always @(posedge CLK or negedge RESET_B{set_edge})
@@ -51,7 +57,8 @@ endmodule
 
 def flip_flop_models():
     text = ""
-    for base, strengths in (("dfrbpq", (1, 2)), ("dfrbp", (1, 2)), ("sdfrbpq", (1, 2)), ("sdfrbp", (1, 2)), ("sdfbbp", (1,))):
+    kinds = (("dfrbpq", (1, 2)), ("dfrbp", (1, 2)), ("sdfrbpq", (1, 2)), ("sdfrbp", (1, 2)), ("sdfbbp", (1,)))
+    for base, strengths in kinds:
         scan = base.startswith("s")
         for strength in strengths:
             text += FLIP_FLOPS.format(
@@ -65,8 +72,7 @@ def flip_flop_models():
 
 
 def verilator_cell_models(work):
-    """The kit's cell models for Verilator, with the flip-flops replaced and each timing check's delayed signals
-    tied to their pins, as Icarus does by itself."""
+    # the other cells keep the kit's models, with the delayed signals of each timing check tied to their pins
     source = STDCELL_MODELS[1]
     need_files(source)
     text = source.read_text()
@@ -83,6 +89,13 @@ def verilator_cell_models(work):
     copy = Path(work) / "sg13g2_stdcell_verilator.v"
     copy.write_text(text + "\n`timescale 1ns/10ps\n" + flip_flop_models())
     return [STDCELL_MODELS[0], copy]
+
+
+def verilator(top, objects, *options):
+    # the kit's pad models declare pad as inout, which the pad wrappers' input ports drive (ASSIGNIN)
+    return ["verilator", "--binary", "--timing", *options, "-j", str(THREADS), "--timescale", "1ns/1ps", "-Wno-fatal",
+            "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
+            "-Wno-ASSIGNIN", "-DFUNCTIONAL", "--top-module", top, "--Mdir", objects, "-o", "bench"]
 
 
 def design():
@@ -102,11 +115,11 @@ def need_files(*paths):
 
 
 def run(command, log, timeout, cwd=ROOT, env=None):
-    """Runs a tool with its output in log, and returns that output."""
     if shutil.which(command[0]) is None:
         raise CannotRun(f"{command[0]} is not installed")
     log = Path(log)
-    log.with_suffix(log.suffix + ".cmd").write_text(f"cd {cwd} && " + " ".join(str(part) for part in command) + "\n")
+    line = " ".join(str(part) for part in command)
+    log.with_suffix(log.suffix + ".cmd").write_text(f"cd {cwd} && {line}\n")
     try:
         with open(log, "w") as output:
             result = subprocess.run([str(part) for part in command], cwd=cwd, env=env, stdout=output,
@@ -141,7 +154,6 @@ write_verilog -remove_cells $removed $::env(NETLIST)
 
 
 def netlist_of(path, work):
-    """The Verilog of a netlist or of an OpenROAD database."""
     path = Path(path).resolve()
     need_files(path)
     if path.suffix != ".odb":
@@ -160,7 +172,6 @@ def verdict(name, passed, figure, limit):
 
 
 def main(name, limit, body):
-    """Runs body(), which returns an exit code after printing its verdict; a check that cannot run fails."""
     try:
         code = body()
     except CannotRun as problem:

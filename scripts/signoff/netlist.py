@@ -206,7 +206,6 @@ class Parser:
         self.take(";")
 
     def expression_tokens(self):
-        """The tokens of one expression, up to a comma, closing bracket, '=' or ';' at depth zero."""
         start = self.index
         depth = 0
         while True:
@@ -247,7 +246,7 @@ def constant_bits(text):
 
 
 class Netlist:
-    """A flattened netlist: leaf cell pins and top ports, each bit joined to a net."""
+    # leaf cell pins and top ports, each bit joined to its net
 
     def __init__(self, files, top=None, leaf_models=()):
         self.modules = {}
@@ -255,8 +254,8 @@ class Netlist:
             self.modules.update(Parser(Path(path).read_text(errors="replace"), path).modules())
         self.models = {}
         for path in leaf_models:
-            for name, module in Parser(Path(path).read_text(errors="replace"), path, interface_only=True).modules().items():
-                self.models[name] = module
+            parser = Parser(Path(path).read_text(errors="replace"), path, interface_only=True)
+            self.models.update(parser.modules())
         used = {cell for module in self.modules.values() for cell, _, _ in module.instances}
         tops = [name for name in self.modules if name not in used]
         if top is None:
@@ -271,7 +270,7 @@ class Netlist:
         self.ports = {}
         module = self.modules[top]
         for port in module.ports:
-            self.ports[port] = (module.directions.get(port), [self.find(bit) for bit in self.bits_of_name(module, "", port)])
+            self.ports[port] = (module.directions.get(port), self.bits_of_name(module, "", port))
         self.flatten(module, "", [])
 
     def find(self, bit):
@@ -309,7 +308,6 @@ class Netlist:
         return [f"{scope}{name}[{index}]" for index in range(msb, lsb + step, step)]
 
     def bits(self, module, scope, items):
-        """The bits of an expression, most significant first."""
         position = 0
 
         def primary():
@@ -398,7 +396,6 @@ class Netlist:
             self.cells[path] = (cell, pins)
 
     def resolve(self):
-        """Replaces every pin's bit by its net after all joins."""
         for path, (cell, pins) in self.cells.items():
             for pin, (direction, bit) in pins.items():
                 pins[pin] = (direction, self.find(bit))

@@ -9,9 +9,9 @@ import common
 from common import CannotRun
 
 NAME = "power_ratios"
+RUNS = ("full_load", "half_aperture", "idle")
 LIMITS = {"idle": 0.15, "half_aperture": 0.60}
-WINDOWS = {"full_load": ("b_gate_start_ns", "b_gate_end_ns"), "half_aperture": ("b_gate_start_ns", "b_gate_end_ns"),
-           "idle": ("idle_start_ns", None)}
+GATE_WINDOW = ("b_gate_start_ns", "b_gate_end_ns")
 LIMIT_TEXT = "idle/full<=0.15,half/full<=0.60"
 
 WINDOW = """
@@ -47,6 +47,10 @@ read_db $::env(DATABASE)
 read_sdc $::env(SDC)
 if {$::env(SPEF) != ""} {
   read_spef $::env(SPEF)
+} else {
+  # no extraction before routing: wires estimated from the placement
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
 }
 read_vcd -scope lomond_pcp_tb/dut $::env(VCD)
 report_activity_annotation
@@ -65,9 +69,8 @@ def build(work, netlist, timeout):
     bench_files = [common.ROOT / name for name in bench["files"]]
     common.need_files(*models, netlist, *bench_files)
     objects = work / "obj"
-    command = ["verilator", "--binary", "--timing", "--trace", "-j", str(common.THREADS), "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
-               "-Wno-ZERODLY", "-Wno-ASSIGNIN", "-DFUNCTIONAL", "--top-module", bench["top"], "--Mdir", objects, "-o", "bench"]
+    # verilator leaves out of the trace every name that starts with an underscore, such as most of a netlist's nets
+    command = common.verilator(bench["top"], objects, "--trace", "--trace-underscore")
     command += [f"-I{common.ROOT / folder}" for folder in bench.get("inc", [])]
     command += models + [netlist] + bench_files + [window]
     common.run(command, work / "build.log", timeout)
@@ -91,7 +94,8 @@ def power_of(work, test, vcd, options):
     script.write_text(POWER)
     environment = {"LIBERTY": " ".join(str(path) for path in common.liberty(options.corner)),
                    "DATABASE": str(Path(options.odb).resolve()), "SDC": options.sdc,
-                   "SPEF": str(Path(options.spef).resolve()) if options.spef else "", "VCD": str(vcd)}
+                   "SPEF": str(Path(options.spef).resolve()) if options.spef else "", "VCD": str(vcd),
+                   "FLOW_HOME": str(common.FLOW_HOME)}
     text = common.openroad(script, work / f"{test}.power.log", options.timeout, env=environment)
     annotated = re.search(r"^vcd\s+(\d+)\s*$", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)\s*$", text, re.M)
@@ -111,33 +115,24 @@ def power_of(work, test, vcd, options):
     return cells, rows, share
 
 
-def check(options):
-    database = Path(options.odb).resolve()
-    common.need_files(database)
-    label = database.parent.name + "_" + database.stem
-    work = common.work_folder(f"{NAME}/{label}", options.work)
-    netlist = common.netlist_of(database, work)
-    executable, spec = build(work, netlist, options.build_timeout)
+def windows_of(executable, spec, work, options):
     period = spec["clocks"][0]["period_ns"]
     lanes = rtl_lanes()
-
     problems = []
     runs = {}
-    for test in ("full_load", "half_aperture", "idle"):
+    for test in RUNS:
         log = work / f"{test}.log"
         text = common.run([executable, f"+test={test}", f"+period_ns={period}"], log, options.run_timeout)
-        found = figures(text)
-        passed = re.findall(r"^BENCH (PASS|FAIL)", text, re.M) == ["PASS"]
         built_lanes = re.search(r"LANES = (\d+)", text)
         if built_lanes and int(built_lanes[1]) != lanes:
             raise CannotRun(f"the database has LANES = {built_lanes[1]}, the RTL default is {lanes}")
-        if not passed:
+        if re.findall(r"^BENCH (PASS|FAIL)", text, re.M) != ["PASS"]:
             problems.append(f"the {test} run does not pass the bench on this netlist (log {log})")
-        runs[test] = found
-    gate = runs["full_load"]
+        runs[test] = figures(text)
+
     windows = {}
     for test in ("full_load", "half_aperture"):
-        start, end = WINDOWS[test]
+        start, end = GATE_WINDOW
         if start in runs[test] and end in runs[test]:
             windows[test] = (runs[test][start], runs[test][end])
         else:
@@ -145,30 +140,64 @@ def check(options):
             print(f"{test}: the bench printed no FIGURE {start} and {end}; using the fixed window "
                   f"{windows[test][0]:.0f} to {windows[test][1]:.0f} ns")
     length = windows["full_load"][1] - windows["full_load"][0]
-    if "idle_start_ns" in runs["idle"]:
-        windows["idle"] = (runs["idle"]["idle_start_ns"], runs["idle"]["idle_start_ns"] + length)
-    else:
-        windows["idle"] = (options.fixed_window[0], options.fixed_window[0] + length)
-        print(f"idle: the bench printed no FIGURE idle_start_ns; using the fixed window {windows['idle'][0]:.0f} to "
-              f"{windows['idle'][1]:.0f} ns")
-    if "idle_end_ns" in runs["idle"] and windows["idle"][1] > runs["idle"]["idle_end_ns"]:
+    start = runs["idle"].get("idle_start_ns")
+    if start is None:
+        start = options.fixed_window[0]
+        print(f"idle: the bench printed no FIGURE idle_start_ns; using the fixed window {start:.0f} to "
+              f"{start + length:.0f} ns")
+    windows["idle"] = (start, start + length)
+    if windows["idle"][1] > runs["idle"].get("idle_end_ns", windows["idle"][1]):
         problems.append(f"the idle run is idle for less than the {length:.0f} ns of the B gate")
+    return windows, problems
+
+
+def check(options):
+    database = Path(options.odb).resolve()
+    common.need_files(database)
+    label = database.parent.name + "_" + database.stem
+    work = common.work_folder(f"{NAME}/{label}", options.work)
+    given = {}
+    for item in options.vcd:
+        test, _, path = item.partition("=")
+        if test not in RUNS or not path:
+            raise CannotRun(f"--vcd takes RUN=FILE with RUN one of {', '.join(RUNS)}, not {item}")
+        common.need_files(path)
+        given[test] = Path(path).resolve()
+
+    problems = []
+    windows = {}
+    if len(given) < len(RUNS):
+        netlist = common.netlist_of(database, work)
+        if options.reuse_build and (work / "obj/bench").is_file():
+            executable, spec = work / "obj/bench", common.design()
+            print(f"reusing the bench built in {work / 'obj'}")
+        else:
+            executable, spec = build(work, netlist, options.build_timeout)
+        windows, problems = windows_of(executable, spec, work, options)
 
     power = {}
-    for test, (start, end) in windows.items():
-        vcd = work / f"{test}.vcd"
-        text = common.run([executable, f"+test={test}", f"+period_ns={period}", f"+power_from_ns={start}",
-                           f"+power_to_ns={end}", f"+power_vcd={vcd}"], work / f"{test}.window.log", options.run_timeout)
-        if not re.search(r"^POWER window", text, re.M):
-            raise CannotRun(f"{test}: the run ended before its window closed ({work / f'{test}.window.log'})")
+    for test in RUNS:
+        if test in given:
+            vcd = given[test]
+            span = f"activity from {vcd}"
+        else:
+            vcd = work / f"{test}.vcd"
+            start, end = windows[test]
+            span = f"{start:.0f} to {end:.0f} ns"
+            period = spec["clocks"][0]["period_ns"]
+            log = work / f"{test}.window.log"
+            text = common.run([executable, f"+test={test}", f"+period_ns={period}", f"+power_from_ns={start}",
+                               f"+power_to_ns={end}", f"+power_vcd={vcd}"], log, options.run_timeout)
+            if not re.search(r"^POWER window", text, re.M):
+                raise CannotRun(f"{test}: the run ended before its window closed ({log})")
         cells, rows, share = power_of(work, test, vcd, options)
-        if not options.keep_vcd:
+        if test not in given and not options.keep_vcd:
             vcd.unlink()
         power[test] = cells
-        print(f"{test}: {start:.0f} to {end:.0f} ns, standard cells {cells * 1e3:.3f} mW (sequential "
-              f"{rows['Sequential'][3] * 1e3:.3f}, combinational {rows['Combinational'][3] * 1e3:.3f}, clock "
-              f"{rows['Clock'][3] * 1e3:.3f}; left out: macros {rows['Macro'][3] * 1e3:.3f}, pads {rows['Pad'][3] * 1e3:.3f}), "
-              f"{share:.1f}% of pins annotated")
+        milliwatts = {group: f"{rows[group][3] * 1e3:.3f}" for group in GROUPS}
+        print(f"{test}: {span}, standard cells {cells * 1e3:.3f} mW (sequential {milliwatts['Sequential']}, "
+              f"combinational {milliwatts['Combinational']}, clock {milliwatts['Clock']}; left out: macros "
+              f"{milliwatts['Macro']}, pads {milliwatts['Pad']}), {share:.1f}% of pins annotated")
         if share < options.annotated:
             problems.append(f"{test}: only {share:.1f}% of pins have activity from the simulation")
 
@@ -176,8 +205,9 @@ def check(options):
         raise CannotRun("full load shows no standard-cell power")
     idle = power["idle"] / power["full_load"]
     half = power["half_aperture"] / power["full_load"]
+    parasitics = f"from {options.spef}" if options.spef else "estimated from the placement"
     print(f"idle/full {idle:.3f} (limit {LIMITS['idle']}), half/full {half:.3f} (limit {LIMITS['half_aperture']}), "
-          f"{options.corner} corner, {'with ' + options.spef if options.spef else 'no parasitics'}")
+          f"{options.corner} corner, parasitics {parasitics}")
     if idle > LIMITS["idle"]:
         problems.append(f"idle/full {idle:.3f} is over {LIMITS['idle']}")
     if half > LIMITS["half_aperture"]:
@@ -188,15 +218,20 @@ def check(options):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="standard-cell power of the idle and half-aperture runs against full load")
+    parser = argparse.ArgumentParser(description="standard-cell power of idle and half aperture against full load")
     parser.add_argument("odb", help="placed or routed OpenROAD database")
     parser.add_argument("--spef", help="parasitics of that database")
     parser.add_argument("--sdc", default="constraints/func.sdc", help="constraints, read from the project's root")
     parser.add_argument("--corner", default="typ", choices=sorted(common.CORNERS))
-    parser.add_argument("--fixed-window", nargs=2, type=float, default=(311201.0, 393121.0), metavar=("START_NS", "END_NS"),
-                        help="window used where the bench prints no gate window")
-    parser.add_argument("--annotated", type=float, default=95.0, help="least share of pins with simulated activity, percent")
+    # the B gate of the full_load run as the bench now places it
+    parser.add_argument("--fixed-window", nargs=2, type=float, default=(311201.0, 393121.0),
+                        metavar=("START_NS", "END_NS"), help="window used where the bench prints no gate window")
+    parser.add_argument("--annotated", type=float, default=95.0,
+                        help="least share of pins with simulated activity, percent")
+    parser.add_argument("--vcd", action="append", default=[], metavar="RUN=FILE",
+                        help="take a run's activity from this VCD (scope lomond_pcp_tb/dut) instead of simulating it")
     parser.add_argument("--keep-vcd", action="store_true")
+    parser.add_argument("--reuse-build", action="store_true", help="take the bench already built for this database")
     parser.add_argument("--build-timeout", type=int, default=7200)
     parser.add_argument("--run-timeout", type=int, default=7200)
     parser.add_argument("--timeout", type=int, default=3600, help="for each OpenROAD session")

@@ -18,8 +18,8 @@ CLOCKS = {"core_clk": 8.695, "adc_clk": 20.0, "ring_clk": 50.0}
 OUTPUTS = {"out_clk": ("core_clk", 1), "out_frame": ("core_clk", 1), "out_valid": ("core_clk", 1),
            "out_data": ("core_clk", 12), "ring_dout": ("ring_clk", 1)}
 
-# Icarus cannot join a variable port of the pad wrappers to the kit pad model's inout pad pin, so the RTL takes
-# these plain pads; a netlist keeps the kit's model, whose pad pins meet nets.
+# icarus cannot join the pad wrappers' variable ports to the inout pad pin of the kit's pad models, so the RTL
+# takes these plain pads. a netlist keeps the kit's models, since its pad pins meet nets.
 PADS = """
 module sg13g2_IOPadIn (inout iovdd, inout iovss, inout vdd, inout vss, input pad, output p2c);
   assign p2c = pad;
@@ -147,14 +147,15 @@ WATCHER = """  // {port} from {start_ns:.1f} ns
   end
 
   final
-    $display("RESET_X {port} from %0.1f ns: %0d unknown samples, first at %0.1f ns", {start_ns}, {port}_unknown, {port}_first);
+    $display("RESET_X {port} from %0.1f ns: %0d unknown samples, first at %0.1f ns", {start_ns}, {port}_unknown,
+             {port}_first);
 
 """
 
 RESULT = re.compile(r"^RESET_X (\w+) from ([\d.]+) ns: (\d+) unknown samples, first at (-?[\d.]+) ns$", re.M)
 
 
-# delays from the netlist's own Liberty timing, so that every Q changes after the clock tree has delivered its edge
+# delays of every cell at the typical corner
 DELAYS = """
 foreach file $::env(LIBERTY) {
   read_liberty $file
@@ -169,7 +170,7 @@ write_sdf -include_typ -no_timestamp -digits 4 $::env(SDF)
 
 
 def plain_names(source, target):
-    """Copies a netlist with the dots of its escaped names replaced, since Icarus splits SDF paths at every dot."""
+    # icarus splits an sdf path at every dot, escaped or not, so the netlist read with the sdf has none in its names
     text = Path(source).read_text()
     renamed = {}
 
@@ -185,11 +186,9 @@ def plain_names(source, target):
 
 
 def register_delays_only(sdf):
-    """Keeps the clock-to-output delays of flip-flops and latches, and drops every other delay and timing check.
-
-    The clock tree and the logic stay at zero delay, so every register sees its clock edge before any Q moves, as
-    with an ideal clock. Icarus also annotates a whole flat netlist far too slowly.
-    """
+    # only the clock-to-output delays of the registers are kept. the clock tree and the logic stay at zero delay, so
+    # every register sees its edge before any Q moves, as with an ideal clock; icarus would also take hours to
+    # annotate every cell of a flat netlist
     kept = []
     block = []
     depth = 0
@@ -222,12 +221,12 @@ def bench_text(sdf):
     for port, (clock, _) in OUTPUTS.items():
         starts[port] = RESET_AT_NS + SYNC_CYCLES * CLOCKS[clock]
         watchers += WATCHER.format(port=port, start_ns=starts[port])
-    core = CLOCKS["core_clk"]
+    core_low = round(CLOCKS["core_clk"] / 2, 3)
     annotate = f'    $sdf_annotate("{sdf}", reset_x_bench.dut);\n' if sdf else ""
-    text = BENCH.format(annotate=annotate, core_low=round(core / 2, 3), core_high=round(core - round(core / 2, 3), 3),
+    text = BENCH.format(annotate=annotate, core_low=core_low, core_high=round(CLOCKS["core_clk"] - core_low, 3),
                         adc_half=CLOCKS["adc_clk"] / 2, ring_half=CLOCKS["ring_clk"] / 2, before_reset=RESET_AT_NS - 1,
-                        reset_gap=1,
-                        reset_ns=RESET_NS, release_ns=RESET_AT_NS + RESET_NS, end_ns=RESET_AT_NS + RESET_NS + RUN_NS, watchers=watchers)
+                        reset_gap=1, reset_ns=RESET_NS, release_ns=RESET_AT_NS + RESET_NS,
+                        end_ns=RESET_AT_NS + RESET_NS + RUN_NS, watchers=watchers)
     return text, starts
 
 
@@ -251,8 +250,8 @@ def check(options):
         sdf = work / "delays.sdf"
         script = work / "delays.tcl"
         script.write_text(DELAYS)
-        environment = {"LIBERTY": " ".join(str(path) for path in common.liberty("typ")), "NETLIST": str(design_files[0]),
-                       "TOP": common.design()["top"], "SPEF": str(Path(options.spef).resolve()) if options.spef else "",
+        environment = {"LIBERTY": " ".join(str(path) for path in common.liberty("typ")),
+                       "NETLIST": str(design_files[0]), "TOP": common.design()["top"], "SPEF": str(Path(options.spef).resolve()) if options.spef else "",
                        "SDF": str(sdf)}
         common.run(["sta", "-no_init", "-no_splash", "-exit", script], work / "delays.log", options.timeout,
                    env=dict(os.environ, **environment))
@@ -266,9 +265,11 @@ def check(options):
     timescale.write_text("`timescale 1ns / 1ps\n")
 
     compiled = work / "reset_x.vvp"
-    compile_log = common.run(["iverilog", "-g2012", *options_icarus, "-DFUNCTIONAL", "-s", "reset_x_bench", "-o", compiled, timescale,
-                              *models, *design_files, bench], work / "compile.log", options.timeout)
-    sorry = [line for line in compile_log.splitlines() if "sorry" in line and "ifnone with an edge-sensitive path" not in line]
+    command = ["iverilog", "-g2012", *options_icarus, "-DFUNCTIONAL", "-s", "reset_x_bench", "-o", compiled, timescale,
+               *models, *design_files, bench]
+    compile_log = common.run(command, work / "compile.log", options.timeout)
+    sorry = [line for line in compile_log.splitlines()
+             if "sorry" in line and "ifnone with an edge-sensitive path" not in line]
     if sorry:
         print(f"iverilog left {len(sorry)} constructs partly supported, for example: {sorry[0]}")
     output = common.run(["vvp", "-n", compiled], work / "run.log", options.timeout)
@@ -281,10 +282,6 @@ def check(options):
     if "RESET_X done" not in output:
         raise CannotRun(f"the simulation did not reach its end (log {work / 'run.log'})")
     lag = re.search(r"^RESET_X out_clk rises ([\d.]+) ns after core_clk$", output, re.M)
-    if lag is None:
-        raise CannotRun("out_clk never rose after the reset")
-    if sdf and float(lag[1]) == 0.0:
-        raise CannotRun("out_clk rises with core_clk, so the register delays were not annotated")
     results = {port: (float(start), int(count), float(first)) for port, start, count, first in RESULT.findall(output)}
     missing = sorted(set(OUTPUTS) - set(results))
     if missing:
@@ -294,20 +291,25 @@ def check(options):
     before = re.search(r"^RESET_X before reset: (.*)$", output, re.M)
     if before is None:
         raise CannotRun("the bench printed no values from before the reset")
-    print(f"{'the RTL' if not options.netlist else design_files[0]}: rst_n low from {RESET_AT_NS:g} to {release:g} ns, "
+    print(f"{options.netlist or 'the RTL'}: rst_n low from {RESET_AT_NS:g} to {release:g} ns, "
           f"run to {release + RUN_NS:g} ns")
     print(f"  before reset: {before[1]}")
-    print(f"  out_clk rises {float(lag[1]):.3f} ns after core_clk")
+    print(f"  out_clk rises {float(lag[1]):.3f} ns after core_clk" if lag else "  out_clk never rises after the reset")
     total = 0
     for port, (start, count, first) in results.items():
         total += count
         state = f"unknown {count} times, first at {first:.1f} ns" if count else "known throughout"
-        print(f"  {port:10s} checked from {start:6.1f} ns ({SYNC_CYCLES} {OUTPUTS[port][0]} cycles into reset): {state}")
+        clock = OUTPUTS[port][0]
+        print(f"  {port:10s} checked from {start:6.1f} ns ({SYNC_CYCLES} {clock} cycles into reset): {state}")
+    if total == 0 and lag is None:
+        raise CannotRun("out_clk never rose after the reset")
+    if total == 0 and sdf and float(lag[1]) == 0.0:
+        raise CannotRun("out_clk rises with core_clk, so the register delays were not annotated")
     return common.verdict(NAME, total == 0, str(total), "==0")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="four-state reset simulation in Icarus: no control output unknown after reset")
+    parser = argparse.ArgumentParser(description="four-state reset simulation: no control output unknown after reset")
     parser.add_argument("--netlist", help="gate-level Verilog or an OpenROAD .odb (default: the RTL of design.json)")
     parser.add_argument("--delays", choices=("sdf", "none"), default="sdf",
                         help="netlist cell delays: sdf (from Liberty by OpenSTA) or none (the kit's zero-delay models)")

@@ -10,7 +10,8 @@ import common
 from common import CannotRun
 
 NAME = "sram_idle"
-INSTANCES = {"RM_IHPSG13_1P_64x64_c2_bm_bist": 4, "RM_IHPSG13_1P_512x64_c2_bm_bist": 4, "RM_IHPSG13_1P_256x16_c2_bm_bist": 1}
+INSTANCES = {"RM_IHPSG13_1P_64x64_c2_bm_bist": 4, "RM_IHPSG13_1P_512x64_c2_bm_bist": 4,
+             "RM_IHPSG13_1P_256x16_c2_bm_bist": 1}
 
 MONITOR = """
 module sram_enable_monitor #(
@@ -81,9 +82,7 @@ def build(work, netlist, timeout):
     bench_files = [common.ROOT / name for name in bench["files"]]
     common.need_files(*models, *design_files, *bench_files)
     objects = work / "obj"
-    command = ["verilator", "--binary", "--timing", "-j", str(common.THREADS), "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
-               "-Wno-ZERODLY", "-Wno-ASSIGNIN", "-DFUNCTIONAL", "--top-module", bench["top"], "--Mdir", objects, "-o", "bench"]
+    command = common.verilator(bench["top"], objects)
     command += [f"-I{common.ROOT / folder}" for folder in spec.get("inc", []) + bench.get("inc", [])]
     command += models + design_files + bench_files + [monitor]
     common.run(command, work / "build.log", timeout)
@@ -114,7 +113,7 @@ def simulate(executable, spec, test, work, timeout):
 def check_instances(test, counts):
     kinds = Counter(kind for kind, *_ in counts.values())
     if kinds != Counter(INSTANCES):
-        raise CannotRun(f"{test}: monitors reported {dict(kinds)} instead of {INSTANCES} ({sum(INSTANCES.values())} SRAMs)")
+        raise CannotRun(f"{test}: monitors reported {dict(kinds)}, not {INSTANCES} ({sum(INSTANCES.values())} SRAMs)")
 
 
 def short(path):
@@ -122,22 +121,25 @@ def short(path):
 
 
 def check(options):
-    label = "rtl"
-    netlist = None
-    if options.netlist:
-        label = Path(options.netlist).stem
+    label = Path(options.netlist).stem if options.netlist else "rtl"
     work = common.work_folder(f"{NAME}/{label}", options.work)
-    if options.netlist:
-        netlist = common.netlist_of(options.netlist, work)
+    netlist = common.netlist_of(options.netlist, work) if options.netlist else None
     executable, spec = build(work, netlist, options.build_timeout)
     print(f"bench built on {'the RTL' if netlist is None else netlist}")
 
+    # full load counts are a figure to compare with the accesses, not judged
     if options.sanity:
-        passed, counts, _ = simulate(executable, spec, "full_load", work, options.run_timeout)
-        print(f"full_load ({'bench passed' if passed else 'bench did not pass, counts up to its end'}): enabled cycles against accesses")
-        print(f"  {'instance':48s} {'edges':>8s} {'enabled':>8s} {'reads':>8s} {'writes':>8s} {'idle enables':>12s}")
-        for path, (kind, edges, enabled, reads, writes) in sorted(counts.items()):
-            print(f"  {short(path):48s} {edges:8d} {enabled:8d} {reads:8d} {writes:8d} {enabled - reads - writes:12d}")
+        try:
+            passed, counts, _ = simulate(executable, spec, "full_load", work, options.run_timeout)
+        except CannotRun as problem:
+            print(f"full_load: no counts ({problem})")
+        else:
+            state = "the bench passed" if passed else "the bench did not pass, so the counts run to where it stopped"
+            print(f"full_load ({state}): enabled cycles against accesses")
+            print(f"  {'instance':48s} {'edges':>8s} {'enabled':>8s} {'reads':>8s} {'writes':>8s} {'no access':>9s}")
+            for path, (kind, edges, enabled, reads, writes) in sorted(counts.items()):
+                idle = enabled - reads - writes
+                print(f"  {short(path):48s} {edges:8d} {enabled:8d} {reads:8d} {writes:8d} {idle:9d}")
 
     passed, counts, text = simulate(executable, spec, "idle", work, options.run_timeout)
     check_instances("idle", counts)
