@@ -118,5 +118,10 @@ A second set of cases was worked through the frame marking, the gate timing, the
    * - R18
      - A coefficient load through the ring collided with the filter's tap reads of the single-port reference SRAM.
      - medium
-     - A COEF_DATA access waits for a cycle without a tap read, at most 33 core cycles, and its ring frame is acknowledged only when it is done. The filter never sees a wrong tap and no access is lost.
+     - A COEF_DATA access waits for a cycle without a tap read, at most 33 core cycles, a read is acknowledged only with its data, and a write completes within 1 us of its frame. The filter never sees a wrong tap and no access is lost.
      - drift: reads of the running reference in the A gate, and a load and readback of reference 7 in the B gate, with the frame exact
+   * - R19
+     - The plan's scan chains of about 600 flops cannot hold the design: synthesis gives 8,340 core_clk flops, and the ten scan ports allow eight core_clk chains, so each needs at least 1,043.
+     - low
+     - The core_clk chains are balanced and limited to 1,100 flops. Shift time grows from about 30 us to 55 us per pattern at 20 MHz, which the test program can afford. More chains would need more scan ports than the inherited pinout gives.
+     - scan_chains.rpt of the flow (1,042 and 1,043 flops), scripts/signoff/scan_shift.py on the routed database, scripts/check_floorplan.py

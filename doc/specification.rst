@@ -254,7 +254,7 @@ k = 0 to 7   core_clk      any                                    adc_data[k]   
 9            ring_clk      any                                    adc_data[9]    out_data[9]
 ============ ============= ====================================== ============== ===============
 
-Each chain holds about 600 flops or fewer, which is 30 us of shift at 20 MHz. The pad multiplexers at the top select scan_out onto out_data[9:0] in test_mode. In test_mode every reset synchronizer output is held released, every clock gate passes the clock while scan_en is high, and every SRAM enable is forced low. No chain ends on the first stage of a synchronizer. A scan shift simulation runs through every chain.
+The eight core_clk chains are balanced and hold at most 1,100 flops each, which is 55 us of shift at 20 MHz. The first plan allowed about 600, but the design has 8,340 core_clk flops and only ten scan ports, so eight chains cannot be shorter than 1,043. The pad multiplexers at the top select scan_out onto out_data[9:0] in test_mode. In test_mode every reset synchronizer output is held released, every clock gate passes the clock while scan_en is high, and every SRAM enable is forced low. No chain ends on the first stage of a synchronizer. A scan shift simulation runs through every chain.
 
 MBIST runs March C- (10 operations per word) through each SRAM's BIST port at 115 MHz. The nine SRAMs take 4 x 640 + 4 x 5,120 + 2,560 = 25,600 cycles, 222.6 us, within the 300 us that the interface allows. A collar beside each SRAM registers the BIST bus and compares the read data, so only a fail bit returns to the engine. A_BIST_CLK is the same gated clock as A_CLK, because the Liberty times A_DOUT from A_CLK alone, and A_DLY is tied to 1.
 
