@@ -17,13 +17,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 LEFS = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
 	$(ADDITIONAL_LEFS)
 STAGE = $(PYTHON) scripts/stage.py --dir $(WORK)/stages/$(VARIANT)
 export TMPDIR = /tmp
 
-SDC = constraints/lomond_pcp.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc
-SYNTH_SETTINGS = LANES=$(LANES) VERILOG_TOP_PARAMS=$(VERILOG_TOP_PARAMS) DONT_USE_CELLS=$(DONT_USE_CELLS) \
+SDC = constraints/lomond_pcp.sdc constraints/flow.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc
+SYNTH_SETTINGS = LANES=$(LANES) SDC_FILE=$(SDC_FILE) VERILOG_TOP_PARAMS=$(VERILOG_TOP_PARAMS) DONT_USE_CELLS=$(DONT_USE_CELLS) \
 	ABC_AREA=$(ABC_AREA) ABC_CLOCK_PERIOD_IN_PS=$(ABC_CLOCK_PERIOD_IN_PS) SYNTH_INSBUF=$(SYNTH_INSBUF) SRAMS=$(SRAMS)
 FLOORPLAN_FILES = flow/floorplan.tcl flow/pads.tcl flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/pdn.tcl
 FLOORPLAN_SETTINGS = UTILIZATION=$(UTILIZATION) PLACEMENT_GROWTH=$(PLACEMENT_GROWTH) \
@@ -32,10 +34,21 @@ PLACE_SETTINGS = PLACE_DENSITY=$(PLACE_DENSITY) GPL_TIMING_DRIVEN=$(GPL_TIMING_D
 	GPL_ROUTABILITY_DRIVEN=$(GPL_ROUTABILITY_DRIVEN) NUM_CORES=$(NUM_CORES) POST_GLOBAL_PLACE_TCL=$(POST_GLOBAL_PLACE_TCL) \
 	POST_RESIZE_TCL=$(POST_RESIZE_TCL) POST_DETAIL_PLACE_TCL=$(POST_DETAIL_PLACE_TCL)
 
-.PHONY: synth floorplan gpl place check-gpl check-floorplan early clean-flow
+CTS_SETTINGS = CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) \
+	SKIP_CTS_REPAIR_TIMING=$(SKIP_CTS_REPAIR_TIMING) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
+	CORNERS="$(CORNERS)"
+GRT_SETTINGS = SKIP_ANTENNA_REPAIR=$(SKIP_ANTENNA_REPAIR) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+CHIP_GDS = $(RESULTS)/6_chip.gds
+ECO_VARIANT = $(VARIANT)_eco
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/lomond_pcp/$(ECO_VARIANT)
+DIE_SIZE = $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(RESULTS)/6_final.def 2>/dev/null)
+
+.PHONY: synth floorplan gpl place check-gpl check-floorplan early cts grt route final timing gds eco eco-gds signoff clean-flow
 
 synth:
-	$(STAGE) synth --output $(RESULTS)/1_synth.odb --files $(RTL_FILES) \
+	$(STAGE) synth --output $(RESULTS)/1_synth.odb --files $(RTL_FILES) $(SDC) \
 		--settings $(SYNTH_SETTINGS) -- \
 		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(PYTHON) scripts/cell_count.py $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_cells.txt
@@ -46,7 +59,7 @@ floorplan: synth
 		$(ORFS) do-floorplan
 
 gpl: floorplan
-	$(STAGE) gpl --after floorplan --output $(RESULTS)/3_3_place_gp.odb --files flow/supplies.tcl --settings $(PLACE_SETTINGS) -- \
+	$(STAGE) gpl --after floorplan --output $(RESULTS)/3_3_place_gp.odb --files flow/scan_chains.tcl flow/supplies.tcl --settings $(PLACE_SETTINGS) -- \
 		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: gpl
@@ -73,6 +86,71 @@ check-floorplan: place
 early: place
 	signoff run signoff/lomond_pcp.toml --early $(RESULTS)/3_place.odb
 
+cts: place
+	$(STAGE) cts --after place --output $(RESULTS)/4_cts.odb --files flow/cts_repair.tcl --settings $(CTS_SETTINGS) -- \
+		$(ORFS) do-4_1_cts do-4_cts
+	grep -h "^Capture\|^worst slack\|^tns" $(LOGS)/4_1_cts.log
+
+grt: cts
+	$(STAGE) grt --after cts --output $(RESULTS)/5_1_grt.odb --files flow/route_layers.tcl flow/antennas.tcl \
+		--settings $(GRT_SETTINGS) -- \
+		$(ORFS) do-5_1_grt
+
+route: grt
+	$(STAGE) route --after grt --output $(RESULTS)/5_route.odb --settings FILL_CELLS="$(FILL_CELLS)" -- \
+		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: route
+	$(STAGE) final --after route --output $(RESULTS)/6_final.odb --output $(RESULTS)/6_final.def -- \
+		$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	klayout -zz -r scripts/layout_image.py -rd def=$(RESULTS)/6_final.def -rd image=$(REPORTS)/6_final.png -rd size=800 \
+		-rd lefs="$(LEFS)"
+
+timing: eco-gds
+	for mode in func mbist shift; do \
+		DATABASE=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef MODE=$$mode CORNER=slow LIBS="$(SLOW_LIBS)" \
+			$(OPENROAD) flow/report_route.tcl > $(LOGS)/6_timing_$${mode}_slow.log 2>&1 || exit 1; \
+		DATABASE=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef MODE=$$mode CORNER=fast LIBS="$(FAST_LIBS)" \
+			$(OPENROAD) flow/report_route.tcl > $(LOGS)/6_timing_$${mode}_fast.log 2>&1 || exit 1; \
+	done
+	grep -h "^ROUTE" $(LOGS)/6_timing_*.log
+
+# The seal ring and the kit's metal fill go into the top cell of the streamed layout. Activ and poly fill is left out
+# because the kit's script for it does not finish on a die of this size.
+gds: final
+	$(STAGE) gds --after final --output $(CHIP_GDS) -- sh -c '$(ORFS) do-gds && \
+		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(RESULTS)/6_final.gds -rd output=$(RESULTS)/6_seal.gds \
+			-rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) && \
+		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ $(RESULTS)/6_seal.gds'
+
+# ECO on the routed database: delay cells on the output bus, then setup and hold repair with extracted parasitics
+eco: final
+	mkdir -p $(ECO_RESULTS)
+	$(STAGE) eco --after final --output $(ECO_RESULTS)/6_1_fill.odb --files flow/eco_outputs.tcl flow/eco.tcl flow/route_layers.tcl -- \
+		sh -c 'DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef FAST_LIBS="$(FAST_LIBS)" \
+			OUTPUT=$(ECO_RESULTS)/6_0_outputs.odb $(OPENROAD) flow/eco_outputs.tcl > $(LOGS)/6_eco_outputs.log 2>&1 && \
+		DATABASE=$(ECO_RESULTS)/6_0_outputs.odb SPEF=$(RESULTS)/6_final.spef SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+			PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+			OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 && \
+		cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc' || { tail -20 $(LOGS)/6_eco*.log; exit 1; }
+	grep -h "^Output\|^ECO\|^worst" $(LOGS)/6_eco_outputs.log $(LOGS)/6_eco.log
+
+eco-gds: eco
+	$(STAGE) eco-gds --after eco --output $(ECO_RESULTS)/6_chip.gds -- sh -c '$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \
+		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_RESULTS)/6_seal.gds \
+			-rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) && \
+		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(ECO_RESULTS)/6_chip.gds -rd no_activ $(ECO_RESULTS)/6_seal.gds'
+
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: eco-gds timing check-floorplan
+	status=0; \
+	signoff run signoff/lomond_pcp.toml || status=1; \
+	$(PYTHON) scripts/signoff/clock_gates.py $(ECO_RESULTS)/6_final.odb || status=1; \
+	$(PYTHON) scripts/signoff/sram_idle.py --netlist $(ECO_RESULTS)/6_final.odb || status=1; \
+	$(PYTHON) scripts/signoff/reset_x.py --netlist $(ECO_RESULTS)/6_final.odb || status=1; \
+	$(PYTHON) scripts/signoff/power_ratios.py $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef || status=1; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/lomond_pcp/$(VARIANT) $(WORK)/logs/ihp-sg13g2/lomond_pcp/$(VARIANT) \
 		$(WORK)/reports/ihp-sg13g2/lomond_pcp/$(VARIANT) $(WORK)/objects/ihp-sg13g2/lomond_pcp/$(VARIANT) \
@@ -88,4 +166,4 @@ test-model:
 	$(PYTHON) tests/model/harness.py
 
 test-signoff:
-	signoff run signoff/lomond_pcp.toml --only lock,design,bench,mutants
+	signoff run signoff/lomond_pcp.toml --only lock,design,bench,coverage,mutants

@@ -17,11 +17,13 @@ set_clock_uncertainty -setup 1.5 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 
 # test controls
+# The flow's own mode leaves both free, so that placement and repair see the scan paths and the functional paths
+# at once and hold is repaired on both.
 if {$shift} {
   # scan shift: the clock gates pass the clock and the pad multiplexers carry the chains
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$mode ne "flow"} {
   # function and memory test: scan is off
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
@@ -57,18 +59,36 @@ if {!$shift} {
   set_multicycle_path -setup 2 -start -from [get_clocks core_clk] -to $output_bus
   set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to $output_bus
 } else {
-  # scan_in[9:0] and scan_out[9:0] share the converter and output pads, against core_clk at its pin
-  set scan_in [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] adc_data[7] adc_data[8] adc_data[9]}]
-  set_input_delay -clock core_clk -max 20.0 $scan_in
-  set_input_delay -clock core_clk -min 2.0 $scan_in
-  set_output_delay -clock core_clk -max 20.0 $output_bus
-  set_output_delay -clock core_clk -min 0.0 $output_bus
+  # Chain k enters on adc_data[k] and leaves on out_data[k]. Chains 0 to 7 are clocked by core_clk, chain 8 by
+  # adc_clk and chain 9 by ring_clk, each against its clock at its pin.
+  set core_scan_in [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] adc_data[7]}]
+  set core_scan_out [get_ports {out_data[0] out_data[1] out_data[2] out_data[3] out_data[4] out_data[5] out_data[6] out_data[7]
+                                out_data[10] out_data[11] out_frame out_valid}]
+  set_input_delay -clock core_clk -max 20.0 $core_scan_in
+  set_input_delay -clock core_clk -min 2.0 $core_scan_in
+  set_output_delay -clock core_clk -max 20.0 $core_scan_out
+  set_output_delay -clock core_clk -min 0.0 $core_scan_out
+  set_input_delay -clock adc_clk -max 20.0 [get_ports {adc_data[8]}]
+  set_input_delay -clock adc_clk -min 2.0 [get_ports {adc_data[8]}]
+  set_output_delay -clock adc_clk -max 20.0 [get_ports {out_data[8]}]
+  set_output_delay -clock adc_clk -min 0.0 [get_ports {out_data[8]}]
+  set_input_delay -clock ring_clk -max 20.0 [get_ports {adc_data[9]}]
+  set_input_delay -clock ring_clk -min 2.0 [get_ports {adc_data[9]}]
+  set_output_delay -clock ring_clk -max 20.0 [get_ports {out_data[9]}]
+  set_output_delay -clock ring_clk -min 0.0 [get_ports {out_data[9]}]
 
   # the converter pads that carry no chain keep their own clock
   set idle_bus [get_ports {adc_data[10] adc_data[11] adc_data[12] adc_data[13] adc_data[14] adc_data[15] adc_data[16] adc_data[17]
                            adc_data[18] adc_data[19] adc_data[20] adc_data[21] adc_data[22] adc_data[23] adc_frame}]
   set_input_delay -clock adc_clk -max 20.0 $idle_bus
   set_input_delay -clock adc_clk -min 2.0 $idle_bus
+}
+
+if {$mode eq "flow"} {
+  # With test_mode free, the converter and ring chains reach out_data[8] and out_data[9] through the pad
+  # multiplexers and would be timed against out_clk. Only shift mode uses that connection, and it times it against the
+  # chains' own clocks.
+  set_false_path -from [get_clocks {adc_clk ring_clk}] -to [get_ports {out_data[8] out_data[9]}]
 }
 
 # configuration ring against ring_clk at its pins

@@ -11,13 +11,15 @@ export NUM_CORES ?= 8
 export VERILOG_FILES = $(RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = LANES $(LANES)
-export SDC_FILE = $(PROJECT)/constraints/func.sdc
+# The flow times function and scan together, with test_mode and scan_en free, so that shift paths get hold repair.
+export SDC_FILE = $(PROJECT)/constraints/flow.sdc
 
 # memories and pads
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS) $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
@@ -46,13 +48,14 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
+export SKIP_REPORT_METRICS = 1
 # Timing-driven global placement aborted once in OpenSTA (RequiredCmp::requiredsSave, during its rebuffering) on an
 # earlier netlist at LANES = 8. Where it does so again, set GPL_TIMING_DRIVEN to 0 and let the repair after
 # detailed placement carry the timing.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_chains.tcl
 export POST_RESIZE_TCL = $(PROJECT)/flow/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/supplies.tcl
 
@@ -60,10 +63,22 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/supplies.tcl
 export ENABLE_DPO = 0
 
 # clock tree
-# The kit's fanout limit of 8 binds the clock tree too.
+# The kit's fanout limit of 8 binds the clock tree too. Timing is repaired in the hook, after the constraints are read
+# again with the tree in place.
 export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/cts_repair.tcl
+export TIMING_SDC = $(PROJECT)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.02
+
+# global route
+# Antennas are repaired in the hook with a margin, in place of the stock repair.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
 
 # routing and fill
 # no decap cells, which break rule M1.b

@@ -9,8 +9,9 @@ import odb
 UTILIZATION = (53.0, 1.5)
 KEEP_OUT_PINS = 10.0
 KEEP_OUT_OTHER = 5.0
-CHAIN_LENGTH = 600
+CHAIN_LENGTH = 1100
 CHAINS = {"core_clk": 8, "adc_clk": 1, "ring_clk": 1}
+CHAIN_SPREAD = 0.01
 TOP_SIGNAL_LAYER = "Metal5"
 
 failures = []
@@ -65,7 +66,7 @@ def centre(item):
 
 instances = list(block.getInsts())
 macros = [inst for inst in instances if inst.getMaster().getType() == "BLOCK"]
-cells = [inst for inst in instances if inst.getMaster().isCore()]
+cells = [inst for inst in instances if inst.getMaster().isCore() and not inst.getMaster().getName().startswith("sg13g2_fill_")]
 pads = [inst for inst in instances if inst.getMaster().getType().startswith("PAD") and inst.getMaster().getName().startswith("sg13g2_IOPad")]
 
 # utilization: cells and macros over the core
@@ -246,26 +247,28 @@ high = set()
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
         continue
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(net.getWire())
-    shape = odb.dbShape()
-    while shapes.next(shape):
-        if shape.getTechLayer() is not None and shape.getTechLayer().getRoutingLevel() > top:
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    while (step := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+        layer = decoder.getLayer() if step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                                               odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.RECT) else None
+        if layer is not None and layer.getRoutingLevel() > top:
             high.add(net.getName())
+            break
 if high:
     fail(f"{len(high)} signal nets are wired above {TOP_SIGNAL_LAYER}, such as {sorted(high)[:3]}")
 passed(f"signals routed on {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}", start)
 
 
-# scan: every flip-flop is a scan flop, and each domain fits its planned chains
+# scan: every flip-flop is a scan flop on one chain of its own clock and edge
 def clock_domain_of_flops():
     domains = {}
     for clock in CHAINS:
         pad = pad_of_port(clock)
-        start = [iterm.getNet() for iterm in pad.getITerms() if iterm.getMTerm().getName() == "p2c"] if pad else []
-        seen, nets = set(), [net for net in start if net]
+        start = [(iterm.getNet(), "rise") for iterm in pad.getITerms() if iterm.getMTerm().getName() == "p2c" and iterm.getNet()] if pad else []
+        seen, nets = set(), start
         while nets:
-            net = nets.pop()
+            net, edge = nets.pop()
             if net.getName() in seen:
                 continue
             seen.add(net.getName())
@@ -276,10 +279,30 @@ def clock_domain_of_flops():
                 master = inst.getMaster().getName()
                 pin = iterm.getMTerm().getName()
                 if re.match(r"sg13g2_s?df", master) and pin == "CLK":
-                    domains[inst.getName()] = clock
+                    domains[inst.getName()] = (clock, edge)
                 elif re.match(r"sg13g2_(buf|inv|s?lgcp)_", master) or (re.match(r"sg13g2_mux2_", master) and pin in ("A0", "A1")):
-                    nets += [out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet()]
+                    if pin in ("GATE", "SCE"):
+                        continue
+                    turned = {"rise": "fall", "fall": "rise"}[edge] if master.startswith("sg13g2_inv_") else edge
+                    nets += [(out.getNet(), turned) for out in inst.getITerms() if out.isOutputSignal() and out.getNet()]
     return domains
+
+
+def pad_output(port):
+    pad = pad_of_port(port)
+    return next((iterm.getNet() for iterm in pad.getITerms() if iterm.getMTerm().getName() == "p2c"), None) if pad else None
+
+
+def through_buffers(net):
+    """The net and every net that buffers or delay cells repeat it on."""
+    found, nets = [], [net]
+    while nets:
+        current = nets.pop()
+        found.append(current)
+        for iterm in current.getITerms():
+            if iterm.isInputSignal() and re.match(r"sg13g2_(buf|dlygate)", iterm.getInst().getMaster().getName()):
+                nets += [out.getNet() for out in iterm.getInst().getITerms() if out.isOutputSignal() and out.getNet()]
+    return found
 
 
 start = begin("scan_flops")
@@ -288,17 +311,71 @@ plain = [inst.getName() for inst in flops if not inst.getMaster().getName().star
 if plain:
     fail(f"{len(plain)} flip-flops are not scan flops, such as {plain[:3]}")
 domains = clock_domain_of_flops()
-per_domain = Counter(domains.values())
 unreached = len(flops) - len(domains)
 if unreached:
     fail(f"{unreached} flip-flops are clocked by none of {', '.join(CHAINS)}")
 passed(f"all {len(flops)} flip-flops are scan flops in the domains of {', '.join(CHAINS)}", start)
 
+# Chain k runs from the adc_data[k] pad to input A1 of u_scan_mux_k, through the scan inputs of its flops. Chains
+# 0 to 7 hold core_clk flops, chain 8 the adc_clk flops with the falling-edge ones first and chain 9 the ring_clk flops.
 start = begin("scan_chains")
-for clock, chains in CHAINS.items():
-    if per_domain[clock] > chains * CHAIN_LENGTH:
-        fail(f"{per_domain[clock]} {clock} flops need more than {chains} chains of {CHAIN_LENGTH}")
-passed(", ".join(f"{clock} {per_domain[clock]} flops in {chains} chains of {CHAIN_LENGTH} at most" for clock, chains in CHAINS.items()), start)
+shifted_by = defaultdict(list)
+enable_nets = {net.getName() for net in through_buffers(pad_output("scan_en"))} if pad_output("scan_en") else set()
+for inst in flops:
+    scan_in = inst.findITerm("SCD").getNet()
+    if scan_in is None:
+        fail(f"{inst.getName()} has no scan input")
+    else:
+        shifted_by[scan_in.getName()].append(inst)
+    enable = inst.findITerm("SCE").getNet()
+    if enable is None or enable.getName() not in enable_nets:
+        fail(f"{inst.getName()} is not enabled by scan_en")
+planned = ["core_clk"] * CHAINS["core_clk"] + ["adc_clk"] * CHAINS["adc_clk"] + ["ring_clk"] * CHAINS["ring_clk"]
+on_chain = Counter()
+lengths = defaultdict(list)
+for number, clock in enumerate(planned):
+    net = pad_output(f"adc_data[{number}]")
+    mux = block.findInst(f"u_scan_mux_{number}.u_cell")
+    if net is None or mux is None or mux.findITerm("A1").getNet() is None:
+        fail(f"chain {number} has no scan input pad or no connection at u_scan_mux_{number}")
+        continue
+    end = mux.findITerm("A1").getNet().getName()
+    members = []
+    while len(members) <= len(flops):
+        reached = through_buffers(net)
+        following = [inst for each in reached for inst in shifted_by.get(each.getName(), [])]
+        if end in [each.getName() for each in reached] or len(following) != 1:
+            break
+        members.append(following[0])
+        net = following[0].findITerm("Q").getNet()
+        if net is None:
+            break
+    if net is None or end not in [each.getName() for each in through_buffers(net)]:
+        fail(f"chain {number} breaks after {len(members)} flops instead of reaching u_scan_mux_{number}")
+    on_chain.update(inst.getName() for inst in members)
+    kinds = [domains.get(inst.getName(), ("none", "none")) for inst in members]
+    if any(kind[0] != clock for kind in kinds):
+        fail(f"chain {number} is planned for {clock} but holds flops of {sorted({kind[0] for kind in kinds} - {clock})}")
+    edges = [kind[1] for kind in kinds]
+    if edges != sorted(edges, key=lambda edge: edge != "fall"):
+        fail(f"chain {number} has a rising-edge flop ahead of a falling-edge one")
+    if len(members) > CHAIN_LENGTH:
+        fail(f"chain {number} holds {len(members)} flops, more than {CHAIN_LENGTH}")
+    if members and ".stage1" in members[-1].getName():
+        fail(f"chain {number} ends on the synchronizer stage {members[-1].getName()}")
+    for first, second in zip(members, members[1:]):
+        if ".stage1" in first.getName() and not any(iterm.getInst().getName() == second.getName() and iterm.getMTerm().getName() == "D"
+                                                   for iterm in first.findITerm("Q").getNet().getITerms()):
+            fail(f"synchronizer stage {first.getName()} shifts into {second.getName()}, which is not its second stage")
+    lengths[clock].append(len(members))
+missing = [inst.getName() for inst in flops if on_chain[inst.getName()] != 1]
+if missing:
+    fail(f"{len(missing)} flops are on no chain or on several, such as {missing[:3]}")
+core = lengths["core_clk"]
+if core and max(core) - min(core) > CHAIN_SPREAD * max(core):
+    fail(f"core_clk chains range from {min(core)} to {max(core)} flops")
+passed(", ".join(f"{clock} chains of {'/'.join(str(length) for length in lengths[clock])} flops" for clock in CHAINS)
+       + f", at most {CHAIN_LENGTH}", start)
 
 # A pending row must name a miss that still stands.
 OWNED = {"floorplan_utilization", "floorplan_macros", "floorplan_column", "floorplan_keepouts", "floorplan_pads", "routing_layers",

@@ -1,4 +1,4 @@
-# klayout -zz -r scripts/layout_image.py -rd def=DEF -rd lefs="LEF ..." -rd image=PNG
+# klayout -zz -r scripts/layout_image.py -rd def=DEF -rd lefs="LEF ..." -rd image=PNG [-rd size=PIXELS]
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -25,4 +25,5 @@ while not layers.at_end():
     name = node.source_name or node.name or ""
     node.visible = not any(part in node.source for part in ("LABEL", "TopMetal2"))
     layers.next()
-view.save_image(image, 1200, 1200)
+size = int(globals().get("size", 1200))
+view.save_image(image, size, size)

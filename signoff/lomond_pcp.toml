@@ -4,11 +4,30 @@ patience = 3
 
 [vars]
 variant = "lanes4"
+eco = "lanes4_eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/lomond_pcp/$variant/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/lomond_pcp/$variant/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/lomond_pcp/$variant/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/lomond_pcp/$eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/lomond_pcp/$eco/6_chip.gds"
+
+# scan chains are stitched after placement: chain k enters on adc_data[k] and leaves through the pad multiplexer of
+# out_data[k], and scan_en drives every scan enable
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["adc_data[0]", "adc_data[1]", "adc_data[2]", "adc_data[3]", "adc_data[4]", "adc_data[5]", "adc_data[6]",
+         "adc_data[7]", "adc_data[8]", "adc_data[9]", "out_data[0]", "out_data[1]", "out_data[2]", "out_data[3]",
+         "out_data[4]", "out_data[5]", "out_data[6]", "out_data[7]", "out_data[8]", "out_data[9]"]
+stage = "layout"
+reason = "The synthesized netlist has no chains; they are stitched after global placement."
+
+# The core supplies enter at the five core pad pairs. Each point lies on the top-metal wire that joins the pad to
+# the core grid, next to the pad.
+[power]
+sources.VDD = [["TopMetal2", 345.44, 792.28], ["TopMetal2", 1788.99, 304.44], ["TopMetal2", 2217.76, 1623.88],
+               ["TopMetal2", 1402.99, 2265.76], ["TopMetal2", 1981.99, 2265.76]]
+sources.VSS = [["TopMetal2", 310.5, 871.65], ["TopMetal2", 1815.65, 310.5], ["TopMetal2", 2259.5, 1658.65],
+               ["TopMetal2", 1429.65, 2259.5], ["TopMetal2", 2008.65, 2259.5]]
 
 [[mode]]
 name = "func"
@@ -83,3 +102,32 @@ name = "ring_dout"
 modes = ["shift"]
 output_ns = [0.0, 22.0]
 load_ff = 5000
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["fire"]
+to = ["u_core.u_capture.u_fire_sync.stage1"]
+reason = "The fire strobe is asynchronous and is sampled by a two-flop synchronizer in the converter domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.read_bin[2]", "u_core.u_fifo.read_gray", "u_core.u_fifo.write_gray", "u_core.u_regs.coef_lock",
+        "u_core.u_regs.reg_ack", "u_core.u_ring.ring_req", "u_core.u_seq.capture_req"]
+reason = "Gray pointers of the frame FIFO (synthesis merged the top read pointer bit with its binary twin), the ring request and acknowledge, the coefficient lock and the capture gate enable, each a level into a two-flop synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_regs.ctrl_cap_rst", "u_core.u_regs.ctrl_core_rst"]
+reason = "The pin reset and the soft resets of the capture and core datapath are asserted asynchronously and released through a reset synchronizer in each domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.reg_rdata", "u_core.u_regs.reg_ok"]
+to = ["u_core.u_ring.ring_wdata", "u_core.u_ring.frame_ok"]
+reason = "Read data and status are held by the register file from its acknowledge until the ring drops its request, and the ring loads them only after the synchronized acknowledge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo.g_entry[*].stored", "u_core.u_ring.ring_addr", "u_core.u_ring.ring_wdata", "u_core.u_ring.ring_we"]
+reason = "FIFO words are read only behind the synchronized write pointer, and the ring's address, data and direction are held while its request, which the core sees through a synchronizer, is up."
