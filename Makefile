@@ -149,6 +149,8 @@ signoff: eco-gds timing check-floorplan
 	$(PYTHON) scripts/signoff/sram_idle.py --netlist $(ECO_RESULTS)/6_final.odb || status=1; \
 	$(PYTHON) scripts/signoff/reset_x.py --netlist $(ECO_RESULTS)/6_final.odb || status=1; \
 	$(PYTHON) scripts/signoff/power_ratios.py $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef || status=1; \
+	$(PYTHON) scripts/signoff/scan_shift.py $(ECO_RESULTS)/6_final.odb || status=1; \
+	$(PYTHON) scripts/signoff/port_skew.py $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 clean-flow:

@@ -2,33 +2,41 @@
 
 Lomond-PCP is an eight-element coded-excitation pulse-compression processor for phased-array flaw detectors, on IHP SG13G2 at 115 MHz. It demodulates eight 12-bit converter channels, decimates them by 8, correlates each against a stored reference, phase-aligns and sums the A and B lines of a Golay pair, and streams one frame per pair on a 12-bit output bus. The chip is one flat level, `lomond_pcp`, with 67 pads and nine SRAMs.
 
-<img src="doc/images/lomond_pcp_placed.png" width="360" alt="placed lomond_pcp">
+<img src="doc/images/lomond_pcp_routed.png" width="360" alt="routed lomond_pcp">
 
-The picture shows run place-2: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, the reference SRAM on the west floor, and the placed standard cells.
+The picture shows run route-1, the routed chip with its fill: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, and the reference SRAM on the west floor. doc/images/lomond_pcp_placed.png shows the same floor before the clock tree, with the standard cells visible.
 
-**Status: not signed off.** The design is placed, not yet routed. The RTL, the reference model and the bench are complete and pass, and timing after placement is met at the slow corner. Clock trees, routing, GDS and the whole sign-off run are open, and so are the items in `signoff/pending`.
+**Status: not signed off.** The chip has been taken to a routed GDS with seal ring and fill (run route-1), and the whole sign-off command has run on it. It misses setup by 2.27 ns on 65 endpoints in the phase estimator and output hold on the forwarded bus, has open electrical, clock, crossing and IR items, and its DRC result is not in yet. Every miss stands in `signoff/pending` with its figure. The RTL, the reference model and the bench are complete: all ten bench runs, coverage, mutants, gate-level simulation, equivalence and LVS pass.
 
 ## Targets
 
+Figures from the sign-off command are marked "sign-off"; the others come from the flow's reports or the project's own scripts in `scripts/signoff/`.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner, func, after placement | WNS >= 0 | +0.555 ns, TNS 0 (ideal clocks) | place-2, 506cd63 |
-| Setup and hold after routing, all modes, slow and fast | >= 0 | not yet measured | open |
-| Converter bus setup (6.5 ns max input delay, both edges) | >= 0 | +1.22 ns after placement | place-2, 506cd63 |
-| Output bus setup (7.8 ns output delay, 5 pF) | >= 0 | +3.69 ns after placement | place-2, 506cd63 |
-| Square core at 53% utilization | 53% | 52.9%, core 1,844.64 um, die 2,570 um | place-2, 506cd63 |
+| Setup, slow corner, func and mbist, routed | >= 0 | -2.27 ns, 65 endpoints (sign-off) | route-1, e427129 |
+| Hold, fast corner, routed | >= 0 | -0.14 ns, 28 endpoints; output hold -1.51 ns (sign-off) | route-1, e427129 |
+| Setup after placement, slow corner | >= 0 | +0.555 ns, TNS 0 (ideal clocks) | place-2, 506cd63 |
+| Converter capture, setup and hold at both corners | >= 0, clock spread within 0.4 ns | setup +1.135, hold +0.152 ns slow; spread 0.366 ns (scripts/signoff/port_skew.py) | route-1, e427129 |
+| Square core at 53% utilization | 53% | 52.9% placed (58% after tree and repair), core 1,844.64 um, die 2,570 um | place-2, 506cd63 |
 | Pad count and placement | 49 signal, 18 supply, planned sides and order | met (scripts/check_floorplan.py) | place-2, 506cd63 |
-| Global-route overflow at placement | 0 | 0, usage 13.2% | place-2, 506cd63 |
+| Signals on Metal1 to Metal5 | no routing above Metal5 | routed on Metal2 to Metal5; sign-off flags the ports at their bond pads (tool row) | route-1, e427129 |
+| Routing | no overflow, no DRC marker | overflow 0, 0 router violations, antennas clean (sign-off) | route-1, e427129 |
+| LVS | clean | passes (sign-off) | route-1, e427129 |
+| DRC | clean | not finished | open |
+| Static IR drop | 1.6% at full load | not computed: sources off the supply wires | open |
 | Pair budget, B fire to last word, 5 kHz | 23,000 core cycles | 21,802 | bench full_load, 506cd63 |
 | MBIST at 115 MHz over nine SRAMs | passes, within 300 us | passes, 234 us | bench mbist, 506cd63 |
+| Clock-gated flops | at least 90% | 97.7% (8,756 of 8,961) | place-2, 506cd63 |
+| Idle and half-aperture standard-cell power | 15% and 60% of full load | 3.1% and 59.0% (typical corner, placement parasitics, no clock tree; an estimate) | place-2, 506cd63 |
+| SRAM enables in the idle run | none | none, on the RTL and the placed netlist | place-2, 506cd63 |
+| Scan shift through every chain | every chain exact | ten chains exact, 1,042 to 1,043 flops on core_clk | route-1, e427129 |
 | Instances | about 32,000 (ceiling 64,000) | 46,422 logic cells at LANES = 4 | synth-1, 506cd63 |
-| Clock-gated flops | at least 90% | not yet measured | open |
-| Idle and half-aperture power | 15% and 60% of full load | not yet measured | open |
-| SRAM enables in the idle run | none | not yet measured | open |
-| Static IR drop | 1.6% at full load | not yet measured | open |
-| DRC, LVS, antennas | clean | not yet run | open |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 97.3%; 86.7% and 75% (sign-off) | route-1, e427129 |
 
-Runs are recorded in `runs/index.rst`. Every miss stands in `signoff/pending` with its figure.
+The power ratios have not yet been measured on the routed netlist with extracted parasitics, and the four-state reset script passes on the synthesized netlist but has not been run on the routed one. The instance count is 45% above the plan's estimate, mostly in the phase estimator and the demodulators (runs/synth-1.rst). Runs are recorded in `runs/index.rst`.
+
+RTL freeze has not been declared: the setup miss in the phase estimator may need an RTL pipeline stage.
 
 ## Layout of the repository
 
@@ -51,9 +59,10 @@ The project needs the `signoff` command (the sign-off), Yosys with read_slang, O
 
 ## Commands
 
-    make test        # what CI runs: model tests, sign-off lock, design, bench and mutants, flow to placement, its checks, early sign-off
+    make test        # what CI runs: model tests, sign-off lock, design, bench, coverage and mutants, flow to placement, its checks, early sign-off
     make place       # synthesis, floorplan and placement (LANES=4, NUM_CORES=8)
     make check-floorplan
     make early       # signoff --early on the placed database
+    make signoff     # everything from a clean checkout to GDS with the ECO, then the sign-off command and the project's own scripts (hours)
 
 Build results go to `build/`, which may be a link to a cache folder.
