@@ -16,10 +16,12 @@ func hold, fast, core   -0.152     u_core.u_phase.g_band[0].held_b[6]
 shift setup, slow       +3.293     converter bus at 20 MHz
 ======================= ========== ==========================================================
 
-The sign-off run on this database passed lock, design, bench, coverage (98.7% of lines, 97.3% of branches), mutants (86.7% and 75%), gatesim, equiv, rtl, structure, size, placement, macros, grid, antenna, power, parasitics, corners, sdc, constrained, exceptions and lvs. It failed crossings (no [[crossing]] entries yet), electrical, slack, clocks, ir (the power sources were given off the supply wires) and routing's top-layer item, which flags the ports at their bond pads. Its figures for slack, as the command read them, are in signoff/pending. DRC had not finished when this record was written.
+The sign-off run on this database passed lock, design, bench, coverage (98.7% of lines, 97.3% of branches), mutants (86.7% and 75%), gatesim, equiv, rtl, structure, size, placement, macros, grid, antenna, power, parasitics, corners, sdc, constrained, exceptions and lvs. It failed crossings (no [[crossing]] entries yet), electrical, slack, clocks, ir (the power sources were given off the supply wires) and routing's top-layer item, which flags the ports at their bond pads. Its figures for slack, as the command read them, are in signoff/pending. DRC broke only fill density rules: AFil.g and GFil.g, because the kit's Activ and poly fill was left out (filler.py with no_activ), and M2Fil.h, M3Fil.h and M4Fil.h in 9, 4 and 1 windows of 800 um around the SRAM column. The standard-cell power on the full_load window was 34.1 mW.
 
 Diagnosis of the main misses, for the next pass:
 
 - Setup: the estimator's multiplier inputs are driven from the cross-product buffer through a select of eight words; after routing that path is 2.3 ns long at the sign-off's reading. A register stage after the select, or the ECO's resizing, is the fix.
 - Output hold: out_data and out_clk are launched by the same core_clk edge through matching paths to matching pads, so hold at the pins is near zero before wire differences. Delay on the data outputs, by ECO, is the fix; the output port registers are also clocked 1.2 ns early against the mean, which the port-skew item reports.
 - IR: the power sources must be placed on the core ring's TopMetal2 wires at the core pads.
+
+A first ECO stage on this database (flow/eco_outputs.tcl, flow/eco.tcl) put 66 delay cells before the output pads, sized at the fast corner, and ran repair with the extracted parasitics, then routed the changed nets again. By the flow's own report setup moved from -1.442 to -1.273 ns (30 endpoints) and fast-corner hold from -0.912 to +0.023 ns. A second round stopped with ``RSZ-0074`` and produced nothing. The sign-off command has not yet judged the ECO database.
