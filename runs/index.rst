@@ -12,4 +12,4 @@ place-2      506cd63  4      placement     +0.555   0        not    0          n
 route-1      e427129  4      GDS           -1.442   -16.116  -0.912 0          0     1,970,203     :doc:`route-1`
 ============ ======== ====== ============= ======== ======== ====== ========== ===== ============= ==============================
 
-"not" means that hold was not repaired or judged at that stage. DRC is counted from detailed routing on.
+"not" means that hold was not repaired or judged at that stage. DRC is the detailed router's count of violations; the kit's DRC deck on route-1 found only fill density markers, listed in its record.
