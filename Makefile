@@ -31,13 +31,14 @@ FLOORPLAN_FILES = flow/floorplan.tcl flow/pads.tcl flow/tracks.tcl flow/fastrout
 FLOORPLAN_SETTINGS = UTILIZATION=$(UTILIZATION) PLACEMENT_GROWTH=$(PLACEMENT_GROWTH) \
 	MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 PLACE_SETTINGS = PLACE_DENSITY=$(PLACE_DENSITY) GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) \
-	GPL_ROUTABILITY_DRIVEN=$(GPL_ROUTABILITY_DRIVEN) NUM_CORES=$(NUM_CORES) POST_GLOBAL_PLACE_TCL=$(POST_GLOBAL_PLACE_TCL) \
+	GPL_ROUTABILITY_DRIVEN=$(GPL_ROUTABILITY_DRIVEN) NUM_CORES=$(NUM_CORES) SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) POST_GLOBAL_PLACE_TCL=$(POST_GLOBAL_PLACE_TCL) \
 	POST_RESIZE_TCL=$(POST_RESIZE_TCL) POST_DETAIL_PLACE_TCL=$(POST_DETAIL_PLACE_TCL)
 
 CTS_SETTINGS = CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) \
-	SKIP_CTS_REPAIR_TIMING=$(SKIP_CTS_REPAIR_TIMING) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
+	SKIP_CTS_REPAIR_TIMING=$(SKIP_CTS_REPAIR_TIMING) SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
 	CORNERS="$(CORNERS)"
-GRT_SETTINGS = SKIP_ANTENNA_REPAIR=$(SKIP_ANTENNA_REPAIR) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+GRT_SETTINGS = SKIP_ANTENNA_REPAIR=$(SKIP_ANTENNA_REPAIR) SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) \
+	HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 CHIP_GDS = $(RESULTS)/6_chip.gds
@@ -59,7 +60,7 @@ floorplan: synth
 		$(ORFS) do-floorplan
 
 gpl: floorplan
-	$(STAGE) gpl --after floorplan --output $(RESULTS)/3_3_place_gp.odb --files flow/scan_chains.tcl flow/supplies.tcl --settings $(PLACE_SETTINGS) -- \
+	$(STAGE) gpl --after floorplan --output $(RESULTS)/3_3_place_gp.odb --files flow/scan_chains.tcl flow/supplies.tcl flow/set_rc.tcl --settings $(PLACE_SETTINGS) -- \
 		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: gpl
@@ -126,7 +127,7 @@ gds: final
 # ECO on the routed database: delay cells on the output bus, then setup and hold repair with extracted parasitics
 eco: final
 	mkdir -p $(ECO_RESULTS)
-	$(STAGE) eco --after final --output $(ECO_RESULTS)/6_1_fill.odb --files flow/eco_outputs.tcl flow/eco.tcl flow/route_layers.tcl -- \
+	$(STAGE) eco --after final --output $(ECO_RESULTS)/6_1_fill.odb --files flow/eco_outputs.tcl flow/eco.tcl flow/eco_clocks.tcl flow/route_layers.tcl flow/set_rc.tcl -- \
 		sh -c 'DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef FAST_LIBS="$(FAST_LIBS)" \
 			OUTPUT=$(ECO_RESULTS)/6_0_outputs.odb $(OPENROAD) flow/eco_outputs.tcl > $(LOGS)/6_eco_outputs.log 2>&1 && \
 		DATABASE=$(ECO_RESULTS)/6_0_outputs.odb SPEF=$(RESULTS)/6_final.spef SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \

@@ -138,7 +138,7 @@ Inputs: ref_clk, tap_valid, tap_ref_addr, coef_req (level), coef_we, coef_addr[7
 Phase estimate and stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-u_phase accumulates xp_* of the enabled elements from est_start, and after est_finish runs the CORDIC and raises est_done (pulse) with rc[15:0], rs[15:0] and phase[15:0]. u_stream then reads A and B of every enabled element through the bands' lb_rd_* ports, forms the combined samples, packs them into 12-bit words and hands them to u_out, which registers out_data, out_frame and out_valid on the core edge that raises out_clk. u_stream drives streaming (level), stream_first_word (pulse, for the acceptance rule) and frame_done (pulse after the last word). One complex 16 x 16 multiplier inside u_phase is shared by the cross product and the rotation (rot_valid, rot_bi, rot_bq to it, rot_out_valid, rot_bri, rot_brq back to u_stream). It is half-rate, with two real multipliers giving one complex product every two cycles, against one needed every 4.6 cycles for the cross product and every 5.3 cycles for the stream. u_stream hands one word per out_clk period to u_out (word_valid, word_first, word_data) on u_out's out_phase, reports the bands it reads (stream_bands) for the band clock enables, and sends the first word 18 to 21 cycles after stream_start. u_out's output registers are reset by rst_ctrl_n only and loaded on core_clk through a local gate, so CORE_RST ends a frame at the next rising edge of out_clk.
+u_phase accumulates xp_* of the enabled elements from est_start, and after est_finish runs the CORDIC and raises est_done (pulse) with rc[15:0], rs[15:0] and phase[15:0]. u_stream then reads A and B of every enabled element through the bands' lb_rd_* ports, forms the combined samples, packs them into 12-bit words and hands them to u_out, which registers out_data, out_frame and out_valid on the core edge that raises out_clk. u_stream drives streaming (level), stream_first_word (pulse, for the acceptance rule) and frame_done (pulse after the last word). One complex 16 x 16 multiplier inside u_phase is shared by the cross product and the rotation (rot_valid, rot_bi, rot_bq to it, rot_out_valid, rot_bri, rot_brq back to u_stream). It is half-rate, with two real multipliers giving one complex product every two cycles, against one needed every 4.6 cycles for the cross product and every 5.3 cycles for the stream. Captured cross-product words wait in one buffer per band, and the lowest pending element is held one hot in a register, computed a cycle ahead, so that the select across the four bands starts from a flop. u_stream hands one word per out_clk period to u_out (word_valid, word_first, word_data) on u_out's out_phase, reports the bands it reads (stream_bands) for the band clock enables, and sends the first word 18 to 21 cycles after stream_start. u_out's output registers are reset by rst_ctrl_n only and loaded on core_clk through a local gate, so CORE_RST ends a frame at the next rising edge of out_clk.
 
 Registers and ring
 ~~~~~~~~~~~~~~~~~~

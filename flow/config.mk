@@ -47,6 +47,9 @@ export PDN_TCL = $(PROJECT)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# wire parasitics fitted to the sign-off extraction, in place of the platform's
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/set_rc.tcl
+
 # placement
 export SKIP_REPORT_METRICS = 1
 # Timing-driven global placement aborted once in OpenSTA (RequiredCmp::requiredsSave, during its rebuffering) on an
@@ -71,8 +74,12 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/cts_repair.tcl
 export TIMING_SDC = $(PROJECT)/constraints/flow.sdc
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.02
+# Routed nets that leave a street between SRAMs run longer than their guides, so setup, slew and capacitance are
+# repaired with margin.
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.25
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # global route
 # Antennas are repaired in the hook with a margin, in place of the stock repair.

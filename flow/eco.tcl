@@ -13,7 +13,7 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 # output hold is settled one corner at a time by flow/eco_outputs.tcl
 set_false_path -hold -to [get_ports {out_data[*] out_frame out_valid}]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/set_rc.tcl
 read_spef $::env(SPEF)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -28,6 +28,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 source flow/route_layers.tcl
 global_route -start_incremental
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+source flow/eco_clocks.tcl
 repair_design -verbose
 repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.05 -repair_tns 100 -verbose
 detailed_placement

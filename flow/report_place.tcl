@@ -4,7 +4,7 @@ foreach library $::env(SLOW_LIBS) {
 }
 read_db $::env(RESULTS)/3_place.odb
 read_sdc constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/set_rc.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]
 

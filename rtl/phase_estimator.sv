@@ -83,46 +83,46 @@ module phase_estimator (
 
   // one element every other cycle into the multiplier, lowest first
 
+  // The lowest pending element is kept one hot in its own register, so that
+  // the word select across the four bands starts from a flop and not from
+  // the priority search.
   logic [7:0] pend;
-  logic [2:0] pick;
+  logic [7:0] pick;
+  logic [7:0] pend_next;
+  logic [7:0] pick_next;
   logic       xp_issue;
+  logic       mul_ready;
 
-  always_comb begin
-    pick = 3'd0;
-    for (int e = 7; e >= 0; e--) begin
-      if (pend[e]) begin
-        pick = 3'(e);
-      end
-    end
-  end
+  assign xp_issue = (pick != 8'd0) && mul_ready;
 
-  logic mul_ready;
-
-  assign xp_issue = (pend != 8'd0) && mul_ready;
-
-  logic [63:0] pick_a_word;
-  logic [63:0] pick_b_word;
-  logic [31:0] pick_a;
-  logic [31:0] pick_b;
-
-  assign pick_a_word = word_a[pick[2:1]];
-  assign pick_b_word = word_b[pick[2:1]];
-  assign pick_a = pick[0] ? pick_a_word[63:32] : pick_a_word[31:0];
-  assign pick_b = pick[0] ? pick_b_word[63:32] : pick_b_word[31:0];
-
-  logic [7:0] pick_mask;
   logic [7:0] capture_mask;
 
-  assign pick_mask = 8'd1 << pick;
   assign capture_mask = {{2{capture[3]}}, {2{capture[2]}}, {2{capture[1]}}, {2{capture[0]}}} & pair_elem_en;
+  assign pend_next = (pend & ~({8{xp_issue}} & pick)) | capture_mask;
+  assign pick_next = pend_next & (~pend_next + 8'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pend <= 8'd0;
+      pick <= 8'd0;
     end else if (!collecting) begin
       pend <= 8'd0;
+      pick <= 8'd0;
     end else begin
-      pend <= (pend & ~({8{xp_issue}} & pick_mask)) | capture_mask;
+      pend <= pend_next;
+      pick <= pick_next;
+    end
+  end
+
+  logic [31:0] pick_a;
+  logic [31:0] pick_b;
+
+  always_comb begin
+    pick_a = 32'd0;
+    pick_b = 32'd0;
+    for (int e = 0; e < 8; e++) begin
+      pick_a = pick_a | ({32{pick[e]}} & word_a[e / 2][32 * (e % 2) +: 32]);
+      pick_b = pick_b | ({32{pick[e]}} & word_b[e / 2][32 * (e % 2) +: 32]);
     end
   end
 

@@ -70,6 +70,13 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 name = ["u_pad_out_*/pad", "u_pad_ring_dout*/pad"]
 reason = "The board load of 5 pF lies within the output pad's timing tables (1 to 15 pF) but above its declared max_capacitance of 2.1 pF at the slow corner; its transition at 5 pF stays within the pad's 2.5 ns max_transition."
 
+# The output bus is timed at its pins against the forwarded out_clk, whose divider shares a short branch of the core
+# tree with the bus registers, so that data and clock leave on the same edge through matching pads. Those registers
+# are therefore clocked ahead of the core's mean arrival, and the bus is judged against out_clk at the pins.
+[[timing.offset]]
+name = ["u_core.u_out.out_data*", "u_core.u_out.out_frame*", "u_core.u_out.out_valid*"]
+reason = "Output bus registers sit on the forwarded clock's branch of the core tree, about 1.2 ns ahead of the core's mean arrival at the slow corner, so that out_data, out_frame and out_valid leave with out_clk; their setup and hold are checked against out_clk at the pins."
+
 # scan shift: the chains enter on adc_data[9:0] and leave on out_data[9:0] against core_clk at its pin, and the other
 # pads keep their own clocks
 [[timing.port]]

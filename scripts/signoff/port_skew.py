@@ -98,7 +98,7 @@ PATH = re.compile(r"^PORT_SKEW path (max|min) (\S+) (rise|fall) (-?[\d.]+) (-?[\
 def run_corner(options, corner, work):
     script = work / "port_skew.tcl"
     script.write_text(SCRIPT)
-    rc = common.FLOW_HOME / "platforms/ihp-sg13g2/setRC.tcl"
+    rc = common.ROOT / "flow/set_rc.tcl"
     if not options.spef:
         common.need_files(rc)
     environment = {"LIBERTY": " ".join(str(path) for path in common.liberty(corner)),

@@ -49,7 +49,7 @@ if {$::env(SPEF) != ""} {
   read_spef $::env(SPEF)
 } else {
   # no extraction before routing: wires estimated from the placement
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $::env(PROJECT_RC)
   estimate_parasitics -placement
 }
 read_vcd -scope lomond_pcp_tb/dut $::env(VCD)
@@ -95,7 +95,7 @@ def power_of(work, test, vcd, options):
     environment = {"LIBERTY": " ".join(str(path) for path in common.liberty(options.corner)),
                    "DATABASE": str(Path(options.odb).resolve()), "SDC": options.sdc,
                    "SPEF": str(Path(options.spef).resolve()) if options.spef else "", "VCD": str(vcd),
-                   "FLOW_HOME": str(common.FLOW_HOME)}
+                   "PROJECT_RC": str(common.ROOT / "flow/set_rc.tcl")}
     text = common.openroad(script, work / f"{test}.power.log", options.timeout, env=environment)
     annotated = re.search(r"^vcd\s+(\d+)\s*$", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)\s*$", text, re.M)
