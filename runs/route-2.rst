@@ -1,0 +1,10 @@
+route-2: fitted wire model and registered band select
+=====================================================
+
+This pass starts from the RTL of af60376, whose phase estimator holds its lowest pending element one hot in a register, and runs the flow with the wire model fitted to route-1's sign-off extraction (flow/set_rc.tcl), slew and capacitance margins of 20% and a setup margin of 0.25 ns. The diagnosis that led to both is in :doc:`route-1`.
+
+Placement met setup with the fitted model: ``PLACE setup WNS 0.025 ns, TNS 0.000 ns at the slow corner``, with the core_clk class at +0.296 ns (``u_core.u_seq.tap_xprod``), and global routing of the placed design had no overflow (``Total 3011591 445473 14.79% 0 / 0 / 0``). After the clock tree and its repair at both corners the flow reported ``worst slack max 0.167`` and ``worst slack min 0.076``. The capture path took 66 delay cells, with the rising-edge flops clocked 2.001 to 2.018 ns after adc_clk at the slow corner.
+
+Global routing of the tree had no overflow either (``Total 3362886 500264 14.88% 0 / 0 / 0``). Timing read from the global routes was far worse than at the tree: ``Found 115 endpoints with setup violations`` and a worst slack of -1.073 ns, which shows that the fitted model now sees the long nets round the SRAM column. The stock repair at that stage brought setup to +0.246 ns, with 293 buffers from repair_design and 39 from repair_timing, but could not repair hold on the estimator's band registers (-0.464 ns at ``u_core.u_phase.g_band[1].held_a[7]``, ``RSZ-0064``), and the incremental route after it ended with ``GRT-0116 Global routing finished with congestion``.
+
+The flow now skips the repair after global routing (SKIP_INCREMENTAL_REPAIR = 1) and leaves setup, slew and capacitance to the ECO stage, which repairs from the extracted parasitics of the routed design.

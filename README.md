@@ -6,7 +6,7 @@ Lomond-PCP is an eight-element coded-excitation pulse-compression processor for 
 
 The picture shows run route-1, the routed chip with its fill: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, and the reference SRAM on the west floor. doc/images/lomond_pcp_placed.png shows the same floor before the clock tree, with the standard cells visible.
 
-**Status: not signed off.** The chip has been taken to a routed GDS with seal ring and fill (run route-1), and the whole sign-off command has run on it. It misses setup by 2.27 ns on 65 endpoints in the phase estimator and output hold on the forwarded bus, has open electrical, clock, crossing and IR items, and its DRC fails only fill density rules. Every miss stands in `signoff/pending` with its figure. The RTL, the reference model and the bench are complete: all ten bench runs, coverage, mutants, gate-level simulation, equivalence and LVS pass.
+**Status: not signed off.** The chip has been taken to a routed GDS with seal ring and fill (run route-1), and the whole sign-off command has run on it. It misses setup by 2.27 ns on 65 endpoints in the phase estimator and output hold on the forwarded bus, has open electrical and clock-slew items, and its DRC fails only fill density rules. Crossings and static IR drop pass on the ECO database of route-1. The cause of the setup, slew and clock misses was found in route-1's reports (runs/route-1.rst): nets between the streets of the SRAM column run round its end, and the flow's wire model, the platform's, read them at a third of their extracted weight. The flow now uses a model fitted to the sign-off extraction, and the estimator's band select starts from a register; a second pass with both (route-2) has not been judged yet. Every miss stands in `signoff/pending` with its figure. The RTL, the reference model and the bench are complete: all ten bench runs, coverage, mutants, gate-level simulation, equivalence and LVS pass.
 
 ## Targets
 
@@ -24,7 +24,9 @@ Figures from the sign-off command are marked "sign-off"; the others come from th
 | Routing | no overflow, no DRC marker | overflow 0, 0 router violations, antennas clean (sign-off) | route-1, e427129 |
 | LVS | clean | passes (sign-off) | route-1, e427129 |
 | DRC | clean | fill density only: Activ and GatPoly global density (that fill was left out for run time), Metal2 to Metal4 coverage in 14 windows of 800 um (sign-off) | route-1, e427129 |
-| Static IR drop | 1.6% at full load | not computed: sources off the supply wires | open |
+| Static IR drop | 1.6% at full load | 0.27% on VDD, 0.18% on VSS, fed at the five core pad pairs (sign-off) | route-1 ECO database, 8ecdc1e |
+| Clock trees | clock-pin slew at most 150 ps (typical); port registers within 0.5 ns of the mean arrival | 314 ps on 98 of 8,961 pins; converter and ring port registers within limits, output bus registers listed as clocked apart for pin timing (sign-off) | route-1 ECO database, af60376 configuration |
+| Clock-domain crossings | every crossing listed and structured | 1,317 crossings, all listed and passing (sign-off) | route-1 ECO database, 8ecdc1e |
 | Pair budget, B fire to last word, 5 kHz | 23,000 core cycles | 21,802 | bench full_load, 506cd63 |
 | MBIST at 115 MHz over nine SRAMs | passes, within 300 us | passes, 234 us | bench mbist, 506cd63 |
 | Clock-gated flops | at least 90% | 97.7% (8,756 of 8,961) | place-2, 506cd63 |
@@ -32,11 +34,11 @@ Figures from the sign-off command are marked "sign-off"; the others come from th
 | SRAM enables in the idle run | none | none, on the RTL and the placed netlist | place-2, 506cd63 |
 | Scan shift through every chain | every chain exact | ten chains exact, 1,042 to 1,043 flops on core_clk | route-1, e427129 |
 | Instances | about 32,000 (ceiling 64,000) | 46,422 logic cells at LANES = 4 | synth-1, 506cd63 |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 97.3%; 86.7% and 75% (sign-off) | route-1, e427129 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 97.2%; 86.7% and 75% (sign-off) | RTL of af60376 |
 
 An ECO stage on the routed database (delay cells before the output pads, then repair with extracted parasitics) brings the flow's own figures to -1.273 ns setup and +0.023 ns hold at the fast corner; the sign-off command has not yet judged that database. The power ratios have not yet been measured on the routed netlist with extracted parasitics, and the four-state reset script passes on the synthesized netlist but has not been run on the routed one. The instance count is 45% above the plan's estimate, mostly in the phase estimator and the demodulators (runs/synth-1.rst). Runs are recorded in `runs/index.rst`.
 
-RTL freeze has not been declared: the setup miss in the phase estimator may need an RTL pipeline stage.
+RTL freeze has not been declared: the estimator's select changed in af60376, and the routed timing of that RTL is still to be judged.
 
 ## Layout of the repository
 
