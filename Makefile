@@ -145,7 +145,7 @@ eco-gds: eco
 # Every check runs, and the target fails at the end if any of them failed.
 signoff: eco-gds timing check-floorplan
 	status=0; \
-	signoff run signoff/lomond_pcp.toml || status=1; \
+	signoff run signoff/lomond_pcp.toml --record || status=1; \
 	$(PYTHON) scripts/signoff/clock_gates.py $(ECO_RESULTS)/6_final.odb || status=1; \
 	$(PYTHON) scripts/signoff/sram_idle.py --netlist $(ECO_RESULTS)/6_final.odb || status=1; \
 	$(PYTHON) scripts/signoff/reset_x.py --netlist $(ECO_RESULTS)/6_final.odb || status=1; \

@@ -1,7 +1,7 @@
 Lomond-PCP design review
 ========================
 
-This table records the faults found by working concrete cases through the plan of Lomond-PCP: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault is given with its failing case and severity, and each is either fixed in the plan or answered with the reason for leaving it. The last column names the bench run, script or flow run that shows the fix. The bench runs and the placement runs named here have been run and pass. The sign-off checks named for crossings, timing at both corners, electrical limits and port skew need the routed layout and have not been run yet.
+This table records the faults found by working concrete cases through the plan of Lomond-PCP: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault is given with its failing case and severity, and each is either fixed in the plan or answered with the reason for leaving it. The last column names the bench run, script or flow run that shows the fix. The bench runs and the placement runs named here have been run and pass. The sign-off checks named here were run on the routed layout of route-1 and its ECO database. The crossings check passes with the synchronizer of R6 listed. The electrical check holds the listed output pad pins of R11 to their tables' range, and its remaining misses lie on core nets. The converter ports of R12 meet setup and hold at both corners, and the capture flops' clock spread passes the port-skew check. Setup and hold as a whole do not pass yet (runs/route-1.rst).
 
 Plan review
 -----------
