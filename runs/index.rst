@@ -10,7 +10,7 @@ synth-1      c6e8e3b  8, 4   synthesis     n/a      n/a      n/a    n/a        n
 place-1      c6e8e3b  8      placement     -6.876   n/a      not    0          n/a   n/a           :doc:`place-1`
 place-2      506cd63  4      placement     +0.555   0        not    0          n/a   1,800,393     :doc:`place-2`
 route-1      e427129  4      GDS           -1.442   -16.116  -0.912 0          0     1,970,203     :doc:`route-1`
-route-2      af60376  4      global route  -1.073   n/a      -0.464 0          n/a   n/a           :doc:`route-2`
+route-2      c582bd7  4      routed        -0.436   -1.096   -0.845 0          0     1,973,001     :doc:`route-2`
 ============ ======== ====== ============= ======== ======== ====== ========== ===== ============= ==============================
 
 "not" means that hold was not repaired or judged at that stage. DRC is the detailed router's count of violations; the kit's DRC deck on route-1 found only fill density markers, listed in its record.

@@ -8,3 +8,15 @@ Placement met setup with the fitted model: ``PLACE setup WNS 0.025 ns, TNS 0.000
 Global routing of the tree had no overflow either (``Total 3362886 500264 14.88% 0 / 0 / 0``). Timing read from the global routes was far worse than at the tree: ``Found 115 endpoints with setup violations`` and a worst slack of -1.073 ns, which shows that the fitted model now sees the long nets round the SRAM column. The stock repair at that stage brought setup to +0.246 ns, with 293 buffers from repair_design and 39 from repair_timing, but could not repair hold on the estimator's band registers (-0.464 ns at ``u_core.u_phase.g_band[1].held_a[7]``, ``RSZ-0064``), and the incremental route after it ended with ``GRT-0116 Global routing finished with congestion``.
 
 The flow now skips the repair after global routing (SKIP_INCREMENTAL_REPAIR = 1) and leaves setup, slew and capacitance to the ECO stage, which repairs from the extracted parasitics of the routed design.
+
+The flow then went on without that repair. Global routing had no overflow, and detailed routing ended with ``Number of violations = 0`` after the antenna rounds, at ``Design area 1973001 um^2 58% utilization``. Timing with the flow's extracted parasitics, one corner a session (flow/report_route.tcl):
+
+======================= ================= ================= ======================================================
+Check                   route-1 (ns)      route-2 (ns)      Worst endpoint on route-2
+======================= ================= ================= ======================================================
+func setup, slow        -1.442            -0.436            u_core.u_phase.u_mul.b_first[8], 10 endpoints, TNS -1.096
+func hold, fast         -0.912            -0.845            out_data[10] against out_clk at its pin
+func hold, fast, core   -0.152            -0.261            u_core.u_stream.stream_first_word
+======================= ================= ================= ======================================================
+
+The fitted model and the registered select took a ns off the worst setup path. What is left is again the estimator's multiplier operands, whose select still reads words held in all four streets. Output hold is closed by the ECO's delay cells, as on route-1. The ECO stage and the sign-off command had not judged route-2 when this record was written.
