@@ -6,7 +6,7 @@ Lomond-PCP is an eight-element coded-excitation pulse-compression processor for 
 
 The picture shows run route-1, the routed chip with its fill: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, and the reference SRAM on the west floor. doc/images/lomond_pcp_placed.png shows the same floor before the clock tree, with the standard cells visible.
 
-**Status: not signed off.** The chip has been taken to a routed GDS with seal ring and fill (run route-1), and the whole sign-off command has run on it. It misses setup by 2.27 ns on 65 endpoints in the phase estimator and output hold on the forwarded bus, has open electrical and clock-slew items, and its DRC fails only fill density rules. Crossings and static IR drop pass on the ECO database of route-1. The cause of the setup, slew and clock misses was found in route-1's reports (runs/route-1.rst): nets between the streets of the SRAM column run round its end, and the flow's wire model, the platform's, read them at a third of their extracted weight. The flow now uses a model fitted to the sign-off extraction, and the estimator's band select starts from a register; a second pass with both (route-2) has not been judged yet. Every miss stands in `signoff/pending` with its figure. The RTL, the reference model and the bench are complete: all ten bench runs, coverage, mutants, gate-level simulation, equivalence and LVS pass.
+**Status: not signed off.** The chip has been taken to a routed GDS with seal ring and fill (run route-1), and the whole sign-off command has run on it. It misses setup by 2.27 ns on 65 endpoints in the phase estimator and output hold on the forwarded bus, has open electrical and clock-slew items, and its DRC fails only fill density rules. Crossings and static IR drop pass on the ECO database of route-1. The cause of the setup, slew and clock misses was found in route-1's reports (runs/route-1.rst): nets between the streets of the SRAM column run round its end, and the flow's wire model, the platform's, read them at a third of their extracted weight. The flow now uses a model fitted to the sign-off extraction, and the estimator's band select starts from a register; a second pass with both (route-2) routed with 0 router violations and reads -0.436 ns of setup by the flow's own report (10 endpoints, again the estimator's multiplier operands), against -1.442 ns on route-1. The sign-off command has not judged route-2 yet. Every miss stands in `signoff/pending` with its figure. The RTL, the reference model and the bench are complete: all ten bench runs, coverage, mutants, gate-level simulation, equivalence and LVS pass.
 
 ## Targets
 
@@ -16,6 +16,7 @@ Figures from the sign-off command are marked "sign-off"; the others come from th
 |---|---|---|---|
 | Setup, slow corner, func and mbist, routed | >= 0 | -2.27 ns, 65 endpoints (sign-off) | route-1, e427129 |
 | Hold, fast corner, routed | >= 0 | -0.14 ns, 28 endpoints; output hold -1.51 ns (sign-off) | route-1, e427129 |
+| Setup, slow corner, func, routed, flow's report | >= 0 | -0.436 ns, 10 endpoints (flow/report_route.tcl, before the ECO) | route-2, c582bd7 |
 | Setup after placement, slow corner | >= 0 | +0.555 ns, TNS 0 (ideal clocks) | place-2, 506cd63 |
 | Converter capture, setup and hold at both corners | >= 0, clock spread within 0.4 ns | setup +1.135, hold +0.152 ns slow; spread 0.366 ns (scripts/signoff/port_skew.py) | route-1, e427129 |
 | Square core at 53% utilization | 53% | 52.9% placed (58% after tree and repair), core 1,844.64 um, die 2,570 um | place-2, 506cd63 |
