@@ -116,13 +116,14 @@ timing: eco-gds
 	done
 	grep -h "^ROUTE" $(LOGS)/6_timing_*.log
 
-# The seal ring and the kit's metal fill go into the top cell of the streamed layout. Activ and poly fill is left out
-# because the kit's script for it does not finish on a die of this size.
+# The seal ring and the kit's metal fill go into the top cell of the streamed layout. The kit's Activ and poly fill does
+# not finish on a die of this size, so flow/fill.py adds that fill in tiles, and metal fill where windows stay sparse.
 gds: final
-	$(STAGE) gds --after final --output $(CHIP_GDS) -- sh -c '$(ORFS) do-gds && \
+	$(STAGE) gds --after final --output $(CHIP_GDS) --files flow/fill.py -- sh -c '$(ORFS) do-gds && \
 		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(RESULTS)/6_final.gds -rd output=$(RESULTS)/6_seal.gds \
 			-rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) && \
-		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ $(RESULTS)/6_seal.gds'
+		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(RESULTS)/6_kitfill.gds -rd no_activ $(RESULTS)/6_seal.gds && \
+		$(KIT_KLAYOUT) -r flow/fill.py -rd input=$(RESULTS)/6_kitfill.gds -rd output=$(CHIP_GDS)'
 
 # ECO on the routed database: delay cells on the output bus, then setup and hold repair with extracted parasitics
 eco: final
@@ -137,10 +138,11 @@ eco: final
 	grep -h "^Output\|^ECO\|^worst" $(LOGS)/6_eco_outputs.log $(LOGS)/6_eco.log
 
 eco-gds: eco
-	$(STAGE) eco-gds --after eco --output $(ECO_RESULTS)/6_chip.gds -- sh -c '$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \
+	$(STAGE) eco-gds --after eco --output $(ECO_RESULTS)/6_chip.gds --files flow/fill.py -- sh -c '$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \
 		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_RESULTS)/6_seal.gds \
 			-rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) && \
-		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(ECO_RESULTS)/6_chip.gds -rd no_activ $(ECO_RESULTS)/6_seal.gds'
+		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(ECO_RESULTS)/6_kitfill.gds -rd no_activ $(ECO_RESULTS)/6_seal.gds && \
+		$(KIT_KLAYOUT) -r flow/fill.py -rd input=$(ECO_RESULTS)/6_kitfill.gds -rd output=$(ECO_RESULTS)/6_chip.gds'
 
 # Every check runs, and the target fails at the end if any of them failed.
 signoff: eco-gds timing check-floorplan

@@ -4,7 +4,7 @@ Lomond-PCP is an eight-element coded-excitation pulse-compression processor for 
 
 <img src="doc/images/lomond_pcp_routed.png" width="360" alt="routed lomond_pcp">
 
-The picture shows run route-1, the routed chip with its fill: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, and the reference SRAM on the west floor. doc/images/lomond_pcp_placed.png shows the same floor before the clock tree, with the standard cells visible.
+The picture shows run route-2, the routed chip before its ECO and fill: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, and the reference SRAM on the west floor. doc/images/lomond_pcp_placed.png shows the same floor before the clock tree, with the standard cells visible.
 
 **Status: not signed off.** The chip has been taken to a routed GDS with seal ring and fill (run route-1), and the whole sign-off command has run on it. It misses setup by 2.27 ns on 65 endpoints in the phase estimator and output hold on the forwarded bus, has open electrical and clock-slew items, and its DRC fails only fill density rules. Crossings and static IR drop pass on the ECO database of route-1. The cause of the setup, slew and clock misses was found in route-1's reports (runs/route-1.rst): nets between the streets of the SRAM column run round its end, and the flow's wire model, the platform's, read them at a third of their extracted weight. The flow now uses a model fitted to the sign-off extraction, and the estimator's band select starts from a register; a second pass with both (route-2) routed with 0 router violations and reads -0.436 ns of setup by the flow's own report (10 endpoints, again the estimator's multiplier operands), against -1.442 ns on route-1. The sign-off command has not judged route-2 yet. Every miss stands in `signoff/pending` with its figure. The RTL, the reference model and the bench are complete: all ten bench runs, coverage, mutants, gate-level simulation, equivalence and LVS pass.
 
