@@ -11,6 +11,7 @@ place-1      c6e8e3b  8      placement     -6.876   n/a      not    0          n
 place-2      506cd63  4      placement     +0.555   0        not    0          n/a   1,800,393     :doc:`place-2`
 route-1      e427129  4      GDS           -1.442   -16.116  -0.912 0          0     1,970,203     :doc:`route-1`
 route-2      c582bd7  4      routed        -0.436   -1.096   -0.845 0          0     1,973,001     :doc:`route-2`
+route-2 ECO  2b64cf4  4      ECO, GDS      -6.176   -125.3   -1.827 n/a        n/a   n/a           :doc:`route-2`
 ============ ======== ====== ============= ======== ======== ====== ========== ===== ============= ==============================
 
-"not" means that hold was not repaired or judged at that stage. DRC is the detailed router's count of violations; the kit's DRC deck on route-1 found only fill density markers, listed in its record.
+"not" means that hold was not repaired or judged at that stage. The row "route-2 ECO" gives the sign-off command's reading (slow corner, hold included), since the ECO stage has no report of its own after routing. DRC is the detailed router's count of violations; the kit's DRC deck on route-1 found only fill density markers, listed in its record.

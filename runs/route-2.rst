@@ -19,4 +19,23 @@ func hold, fast         -0.912            -0.845            out_data[10] against
 func hold, fast, core   -0.152            -0.261            u_core.u_stream.stream_first_word
 ======================= ================= ================= ======================================================
 
-The fitted model and the registered select took a ns off the worst setup path. What is left is again the estimator's multiplier operands, whose select still reads words held in all four streets. Output hold is closed by the ECO's delay cells, as on route-1. The ECO stage and the sign-off command had not judged route-2 when this record was written.
+The fitted model and the registered select took a ns off the worst setup path. What is left is again the estimator's multiplier operands, whose select still reads words held in all four streets. Output hold is closed by the ECO's delay cells, as on route-1. Sign-off on route-2
+-------------------
+
+The sign-off command's slack, clocks and electrical checks were run on route-2 before its ECO (``-D eco=lanes4``) and, with routing too, on its ECO database (the configuration's files). Both are partial runs; DRC on the filled GDS was started but had not finished when this record was written, and no whole run was made.
+
+================================= ===================== ===================== =====================
+Sign-off reading, slow corner     route-1               route-2, before ECO   route-2, after ECO
+================================= ===================== ===================== =====================
+func setup                        -2.27 ns, 65 endpts   -1.251 ns, 50 endpts  -6.176 ns, 141 endpts
+func hold (core)                  -0.14 ns (fast)       -0.536 ns             -1.827 ns
+output hold                       -1.51 ns              -1.473 ns             closed by delay cells
+slew over the limit               239 pins              169 pins              551 pins (10.06 ns)
+capacitance over the limit        122 pins              95 pins               192 pins (872 fF)
+fanout over 8                     1 pin                 3 pins                0
+clock-pin slew, typical           314 ps, 98 pins       372 ps, 73 pins       1,255 ps, 25 pins
+================================= ===================== ===================== =====================
+
+Before its ECO, route-2 is better than route-1 on every item but hold, which the flow no longer repairs after global routing. The worst setup path is still ``u_core.u_phase.pick[7]`` to ``u_core.u_phase.u_mul.b_first[8]``. The ECO made route-2 worse, although its own estimate after repair read +0.117 ns setup and +0.050 ns hold: it split the three clock buffers over the fanout limit (that item now passes), moved 50 leaf buffers next to their sinks, inserted 360 hold buffers and 32 repair buffers, and routed 2,414 nets again. The worst capacitance after it is a line-buffer read register (``u_core.u_band_1.u_line.rdata[30]``, 872 fF against 489 fF on route-1), and the worst clock-pin slew lies on ``u_core.u_band_1.lb_rd_valid``. Which of these edits caused the loss was not found. The flow's extraction (6_final.spef, used by the ECO) and the sign-off extraction were not compared on these nets.
+
+Not done: a whole sign-off run, the ECO's diagnosis, the power ratios and the four-state reset script on the routed netlist.

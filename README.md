@@ -6,7 +6,7 @@ Lomond-PCP is an eight-element coded-excitation pulse-compression processor for 
 
 The picture shows run route-2, the routed chip before its ECO and fill: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, and the reference SRAM on the west floor. doc/images/lomond_pcp_placed.png shows the same floor before the clock tree, with the standard cells visible.
 
-**Status: not signed off.** The chip has been taken to a routed GDS with seal ring and fill (run route-1), and the whole sign-off command has run on it. It misses setup by 2.27 ns on 65 endpoints in the phase estimator and output hold on the forwarded bus, has open electrical and clock-slew items, and its DRC fails only fill density rules. Crossings and static IR drop pass on the ECO database of route-1. The cause of the setup, slew and clock misses was found in route-1's reports (runs/route-1.rst): nets between the streets of the SRAM column run round its end, and the flow's wire model, the platform's, read them at a third of their extracted weight. The flow now uses a model fitted to the sign-off extraction, and the estimator's band select starts from a register; a second pass with both (route-2) routed with 0 router violations and reads -0.436 ns of setup by the flow's own report (10 endpoints, again the estimator's multiplier operands), against -1.442 ns on route-1. The sign-off command has not judged route-2 yet. Every miss stands in `signoff/pending` with its figure. The RTL, the reference model and the bench are complete: all ten bench runs, coverage, mutants, gate-level simulation, equivalence and LVS pass.
+**Status: not signed off.** The chip has been taken to a routed GDS with seal ring and fill twice (runs route-1 and route-2), and the sign-off command has judged both. The cause of route-1's setup, slew and clock misses was found in its reports (runs/route-1.rst): nets between the streets of the SRAM column run round its end, and the flow's wire model, the platform's, read them at a third of their extracted weight. route-2 uses a model fitted to the sign-off extraction and an RTL select that starts from a register. Before its ECO, route-2 reads -1.25 ns of setup at the slow corner (50 endpoints in the phase estimator), against -2.27 ns on route-1, with fewer slew and capacitance misses. Its ECO made it worse (-6.18 ns), and that database is what the configuration names, so the pending list carries those figures. Crossings and static IR drop pass. Every miss stands in `signoff/pending` with its figure. The RTL, the reference model and the bench are complete: all ten bench runs, coverage, mutants, gate-level simulation, equivalence and LVS pass (LVS and gate-level simulation on route-1).
 
 ## Targets
 
@@ -14,9 +14,8 @@ Figures from the sign-off command are marked "sign-off"; the others come from th
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner, func and mbist, routed | >= 0 | -2.27 ns, 65 endpoints (sign-off) | route-1, e427129 |
-| Hold, fast corner, routed | >= 0 | -0.14 ns, 28 endpoints; output hold -1.51 ns (sign-off) | route-1, e427129 |
-| Setup, slow corner, func, routed, flow's report | >= 0 | -0.436 ns, 10 endpoints (flow/report_route.tcl, before the ECO) | route-2, c582bd7 |
+| Setup, slow corner, func and mbist, routed | >= 0 | -1.251 ns, 50 endpoints before the ECO; -6.176 ns after it (sign-off) | route-2, 2b64cf4 |
+| Hold, fast corner, routed | >= 0 | -0.251 ns before the ECO (output hold -1.47 ns at slow, closed by the ECO's delay cells); -1.47 ns after it (sign-off) | route-2, 2b64cf4 |
 | Setup after placement, slow corner | >= 0 | +0.555 ns, TNS 0 (ideal clocks) | place-2, 506cd63 |
 | Converter capture, setup and hold at both corners | >= 0, clock spread within 0.4 ns | setup +1.135, hold +0.152 ns slow; spread 0.366 ns (scripts/signoff/port_skew.py) | route-1, e427129 |
 | Square core at 53% utilization | 53% | 52.9% placed (58% after tree and repair), core 1,844.64 um, die 2,570 um | place-2, 506cd63 |
@@ -24,9 +23,9 @@ Figures from the sign-off command are marked "sign-off"; the others come from th
 | Signals on Metal1 to Metal5 | no routing above Metal5 | routed on Metal2 to Metal5; sign-off flags the ports at their bond pads (tool row) | route-1, e427129 |
 | Routing | no overflow, no DRC marker | overflow 0, 0 router violations, antennas clean (sign-off) | route-1, e427129 |
 | LVS | clean | passes (sign-off) | route-1, e427129 |
-| DRC | clean | fill density only: Activ and GatPoly global density (that fill was left out for run time), Metal2 to Metal4 coverage in 14 windows of 800 um (sign-off) | route-1, e427129 |
+| DRC | clean | route-1: fill density only (sign-off); the fill added since reads Activ 37.4% and GatPoly 17.8% by the kit's density deck on route-1; route-2 not judged | route-1, e427129; 2b64cf4 |
 | Static IR drop | 1.6% at full load | 0.27% on VDD, 0.18% on VSS, fed at the five core pad pairs (sign-off) | route-1 ECO database, 8ecdc1e |
-| Clock trees | clock-pin slew at most 150 ps (typical); port registers within 0.5 ns of the mean arrival | 314 ps on 98 of 8,961 pins; converter and ring port registers within limits, output bus registers listed as clocked apart for pin timing (sign-off) | route-1 ECO database, af60376 configuration |
+| Clock trees | clock-pin slew at most 150 ps (typical); port registers within 0.5 ns of the mean arrival | 372 ps on 73 of 8,968 pins before the ECO, 1,255 ps on 25 after it; output bus registers listed as clocked apart for pin timing (sign-off) | route-2, 2b64cf4 |
 | Clock-domain crossings | every crossing listed and structured | 1,317 crossings, all listed and passing (sign-off) | route-1 ECO database, 8ecdc1e |
 | Pair budget, B fire to last word, 5 kHz | 23,000 core cycles | 21,802 | bench full_load, 506cd63 |
 | MBIST at 115 MHz over nine SRAMs | passes, within 300 us | passes, 234 us | bench mbist, 506cd63 |
