@@ -23,7 +23,7 @@ Figures from the sign-off command are marked "sign-off"; the others come from th
 | Signals on Metal1 to Metal5 | no routing above Metal5 | routed on Metal2 to Metal5; sign-off flags the ports at their bond pads (tool row) | route-1, e427129 |
 | Routing | no overflow, no DRC marker | overflow 0, 0 router violations, antennas clean (sign-off) | route-1, e427129 |
 | LVS | clean | passes (sign-off) | route-1, e427129 |
-| DRC | clean | route-1: fill density only (sign-off); the fill added since reads Activ 37.4% and GatPoly 17.8% by the kit's density deck on route-1; route-2 not judged | route-1, e427129; 2b64cf4 |
+| DRC | clean | route-2 with the new fill: density table 0 markers (16 on route-1), front, wells and five extra tables clean, one table unfinished, so no verdict yet (sign-off, partial) | route-2, 2b64cf4 |
 | Static IR drop | 1.6% at full load | 0.27% on VDD, 0.18% on VSS, fed at the five core pad pairs (sign-off) | route-1 ECO database, 8ecdc1e |
 | Clock trees | clock-pin slew at most 150 ps (typical); port registers within 0.5 ns of the mean arrival | 372 ps on 73 of 8,968 pins before the ECO, 1,255 ps on 25 after it; output bus registers listed as clocked apart for pin timing (sign-off) | route-2, 2b64cf4 |
 | Clock-domain crossings | every crossing listed and structured | 1,317 crossings, all listed and passing (sign-off) | route-1 ECO database, 8ecdc1e |
