@@ -26,11 +26,11 @@ layout = pya.Layout()
 layout.read(source)
 if abs(layout.dbu - 0.001) > 1e-9:
     fail(f"{source} has a database unit of {layout.dbu} um, not 0.001")
-tops = layout.top_cells()
-if isinstance(globals().get("top"), str):
-    if not layout.has_cell(top):
-        fail(f"{source} has no cell {top}")
-    design = layout.cell(top)
+tops, named = layout.top_cells(), globals().get("top")
+if isinstance(named, str):
+    if not layout.has_cell(named):
+        fail(f"{source} has no cell {named}")
+    design = layout.cell(named)
 elif len(tops) == 1:
     design = tops[0]
 else:
