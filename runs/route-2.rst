@@ -22,7 +22,7 @@ func hold, fast, core   -0.152            -0.261            u_core.u_stream.stre
 The fitted model and the registered select took a ns off the worst setup path. What is left is again the estimator's multiplier operands, whose select still reads words held in all four streets. Output hold is closed by the ECO's delay cells, as on route-1. Sign-off on route-2
 -------------------
 
-The sign-off command's slack, clocks and electrical checks were run on route-2 before its ECO (``-D eco=lanes4``) and, with routing too, on its ECO database (the configuration's files). Both are partial runs, and no whole run was made. DRC on the filled GDS (flow/fill.py after the kit's filler) gave 0 markers in the density table, against 16 on route-1, and none in the front, wells and five of the six extra tables. The back table holds the kit's recommended pad exit-length markers (Pad.fR_M2 to Pad.fR_TM2, 809), as it did on route-1, where the check still judged only the density rules as failed. The sixth extra table had not finished when this record was written.
+The sign-off command's slack, clocks and electrical checks were run on route-2 before its ECO (``-D eco=lanes4``) and, with routing too, on its ECO database (the configuration's files). Both are partial runs, and no whole run was made. DRC on the filled GDS (flow/fill.py after the kit's filler) gave 0 markers in the density table, against 16 on route-1, and none in the front, wells and five of the six extra tables. The back table holds the kit's recommended pad exit-length markers (Pad.fR_M2 to Pad.fR_TM2, 809), as it did on route-1, where the check still judged only the density rules as failed. The sixth extra table was clean as well, and the drc check passed (``3 of 4 items passed``, the fourth being the pending row that it made obsolete).
 
 ================================= ===================== ===================== =====================
 Sign-off reading, slow corner     route-1               route-2, before ECO   route-2, after ECO

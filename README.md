@@ -6,7 +6,7 @@ Lomond-PCP is an eight-element coded-excitation pulse-compression processor for 
 
 The picture shows run route-2, the routed chip before its ECO and fill: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, and the reference SRAM on the west floor. doc/images/lomond_pcp_placed.png shows the same floor before the clock tree, with the standard cells visible.
 
-**Status: not signed off.** The chip has been taken to a routed GDS with seal ring and fill twice (runs route-1 and route-2), and the sign-off command has judged both. The cause of route-1's setup, slew and clock misses was found in its reports (runs/route-1.rst): nets between the streets of the SRAM column run round its end, and the flow's wire model, the platform's, read them at a third of their extracted weight. route-2 uses a model fitted to the sign-off extraction and an RTL select that starts from a register. Before its ECO, route-2 reads -1.25 ns of setup at the slow corner (50 endpoints in the phase estimator), against -2.27 ns on route-1, with fewer slew and capacitance misses. Its ECO made it worse (-6.18 ns), and that database is what the configuration names, so the pending list carries those figures. Crossings and static IR drop pass. Every miss stands in `signoff/pending` with its figure. The RTL, the reference model and the bench are complete: all ten bench runs, coverage, mutants, gate-level simulation, equivalence and LVS pass (LVS and gate-level simulation on route-1).
+**Status: not signed off.** The chip has been taken to a routed GDS with seal ring and fill twice (runs route-1 and route-2), and the sign-off command has judged both. The cause of route-1's setup, slew and clock misses was found in its reports (runs/route-1.rst): nets between the streets of the SRAM column run round its end, and the flow's wire model, the platform's, read them at a third of their extracted weight. route-2 uses a model fitted to the sign-off extraction and an RTL select that starts from a register. Before its ECO, route-2 reads -1.25 ns of setup at the slow corner (50 endpoints in the phase estimator), against -2.27 ns on route-1, with fewer slew and capacitance misses. Its ECO made it worse (-6.18 ns), and that database is what the configuration names, so the pending list carries those figures. Crossings, static IR drop and DRC pass. Every miss stands in `signoff/pending` with its figure. The RTL, the reference model and the bench are complete: all ten bench runs, coverage, mutants, gate-level simulation, equivalence and LVS pass (LVS and gate-level simulation on route-1).
 
 ## Targets
 
@@ -23,7 +23,7 @@ Figures from the sign-off command are marked "sign-off"; the others come from th
 | Signals on Metal1 to Metal5 | no routing above Metal5 | routed on Metal2 to Metal5; sign-off flags the ports at their bond pads (tool row) | route-1, e427129 |
 | Routing | no overflow, no DRC marker | overflow 0, 0 router violations, antennas clean (sign-off) | route-1, e427129 |
 | LVS | clean | passes (sign-off) | route-1, e427129 |
-| DRC | clean | route-2 with the new fill: density table 0 markers (16 on route-1), front, wells and five extra tables clean, one table unfinished, so no verdict yet (sign-off, partial) | route-2, 2b64cf4 |
+| DRC | clean | passes with the new fill: every rule of the kit's deck and density (16 density markers on route-1); the kit's recommended pad exit-length markers are noted, not counted (sign-off) | route-2 ECO GDS, 2b64cf4 |
 | Static IR drop | 1.6% at full load | 0.27% on VDD, 0.18% on VSS, fed at the five core pad pairs (sign-off) | route-1 ECO database, 8ecdc1e |
 | Clock trees | clock-pin slew at most 150 ps (typical); port registers within 0.5 ns of the mean arrival | 372 ps on 73 of 8,968 pins before the ECO, 1,255 ps on 25 after it; output bus registers listed as clocked apart for pin timing (sign-off) | route-2, 2b64cf4 |
 | Clock-domain crossings | every crossing listed and structured | 1,317 crossings, all listed and passing (sign-off) | route-1 ECO database, 8ecdc1e |
