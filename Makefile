@@ -125,17 +125,25 @@ gds: final
 		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(RESULTS)/6_kitfill.gds -rd no_activ $(RESULTS)/6_seal.gds && \
 		$(KIT_KLAYOUT) -r flow/fill.py -rd input=$(RESULTS)/6_kitfill.gds -rd output=$(CHIP_GDS)'
 
-# ECO on the routed database: delay cells on the output bus, then setup and hold repair with extracted parasitics
+# ECO on the routed database: the sign-off command's extraction of it at each corner, delay cells on the output bus
+# (fast corner) and on the scan inputs (slow corner, shift mode), then setup and hold repair at both corners
+ECO_PARASITICS = $(WORK)/eco_parasitics/$(VARIANT)
 eco: final
 	mkdir -p $(ECO_RESULTS)
-	$(STAGE) eco --after final --output $(ECO_RESULTS)/6_1_fill.odb --files flow/eco_outputs.tcl flow/eco.tcl flow/eco_clocks.tcl flow/route_layers.tcl flow/set_rc.tcl -- \
-		sh -c 'DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef FAST_LIBS="$(FAST_LIBS)" \
+	$(STAGE) eco --after final --output $(ECO_RESULTS)/6_1_fill.odb \
+		--files flow/eco_outputs.tcl flow/eco_scan.tcl flow/eco.tcl flow/eco_clocks.tcl flow/route_layers.tcl flow/set_rc.tcl -- \
+		sh -c 'signoff run signoff/lomond_pcp.toml --only parasitics -D eco=$(VARIANT) --out $(ECO_PARASITICS) \
+			> $(LOGS)/6_eco_parasitics.log 2>&1 && \
+		DATABASE=$(RESULTS)/6_final.odb SPEF=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef FAST_LIBS="$(FAST_LIBS)" \
 			OUTPUT=$(ECO_RESULTS)/6_0_outputs.odb $(OPENROAD) flow/eco_outputs.tcl > $(LOGS)/6_eco_outputs.log 2>&1 && \
-		DATABASE=$(ECO_RESULTS)/6_0_outputs.odb SPEF=$(RESULTS)/6_final.spef SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+		DATABASE=$(ECO_RESULTS)/6_0_outputs.odb SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef SLOW_LIBS="$(SLOW_LIBS)" \
+			OUTPUT=$(ECO_RESULTS)/6_0_scan.odb $(OPENROAD) flow/eco_scan.tcl > $(LOGS)/6_eco_scan.log 2>&1 && \
+		DATABASE=$(ECO_RESULTS)/6_0_scan.odb SLOW_SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+			FAST_SPEF=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 			PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 			OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 && \
 		cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc' || { tail -20 $(LOGS)/6_eco*.log; exit 1; }
-	grep -h "^Output\|^ECO\|^worst" $(LOGS)/6_eco_outputs.log $(LOGS)/6_eco.log
+	grep -h "^Output\|^Scan\|^ECO\|^worst" $(LOGS)/6_eco_outputs.log $(LOGS)/6_eco_scan.log $(LOGS)/6_eco.log
 
 eco-gds: eco
 	$(STAGE) eco-gds --after eco --output $(ECO_RESULTS)/6_chip.gds --files flow/fill.py -- sh -c '$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \

@@ -1,6 +1,8 @@
-# openroad flow/eco.tcl with DATABASE, SPEF, SLOW_LIBS, FAST_LIBS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER and OUTPUT set
-# Setup and hold are repaired on the routed database with its extracted parasitics, and only the nets that changed
-# are routed again.
+# openroad flow/eco.tcl with DATABASE, SLOW_SPEF, FAST_SPEF, SLOW_LIBS, FAST_LIBS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER
+# and OUTPUT set
+# Setup and hold are repaired on the routed database with the sign-off command's extraction at each corner, and only
+# the nets that changed are routed again. The flow's own extraction reads the cuts at the technology LEF's
+# resistance and sign-off's at 20 ohm, and on route-2 their worst setup slacks differed by 0.8 ns.
 define_corners slow fast
 foreach library $::env(SLOW_LIBS) {
   read_liberty -corner slow $library
@@ -14,7 +16,8 @@ set_propagated_clock [all_clocks]
 # output hold is settled one corner at a time by flow/eco_outputs.tcl
 set_false_path -hold -to [get_ports {out_data[*] out_frame out_valid}]
 source flow/set_rc.tcl
-read_spef $::env(SPEF)
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -31,7 +34,33 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 source flow/eco_clocks.tcl
 repair_design -verbose
 repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.05 -repair_tns 100 -verbose
+# Cells that the repair left where they were, with every net routed, are locked while the new, resized and moved
+# cells are legalized, so that few nets lose their wires (2,414 on route-2 without the lock, 487 with it).
+proc routed {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+set locked 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now && [routed $inst]} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+puts "ECO: $locked cells locked"
 detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 global_connect
 set touched 0
 foreach inst [[ord::get_db_block] getInsts] {
