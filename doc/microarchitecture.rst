@@ -154,3 +154,8 @@ SRAM wrappers
 ~~~~~~~~~~~~~
 
 Ports: clk, test_mode, ce, we, addr, wdata, rdata, and the MBIST bus. ce, we, addr and wdata come from registers. The SRAM takes them at the next edge, and rdata holds the data read from the following edge on (read latency two counted from the address register). A_MEN and A_BIST_MEN are forced low in test_mode, A_BM and A_BIST_BM are all ones, A_DLY is tied to 1 and A_BIST_CLK is the same clock as A_CLK. ce is high only in a cycle with an access.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit af60376; no file under rtl/ has changed since. From the freeze on, an RTL change needs a reason taken from a report (the flow's, the sign-off command's or the project's own scripts), a design review finding or a failing test, and its commit message names that reason. At the freeze the sign-off command's bench, coverage and mutant checks of af60376 passed: every bench run passes, coverage is 98.7% of lines and 97.2% of branches, and 86.7% and 75% of mutants are killed. The timing misses that the RTL's structure leaves (the phase estimator's select reads words held in all four streets of the SRAM column) stand in the sign-off pending list; they are not yet a reason for an RTL change, since the layout has not been exhausted.

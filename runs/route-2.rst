@@ -38,4 +38,24 @@ clock-pin slew, typical           314 ps, 98 pins       372 ps, 73 pins       1,
 
 Before its ECO, route-2 is better than route-1 on every item but hold, which the flow no longer repairs after global routing. The worst setup path is still ``u_core.u_phase.pick[7]`` to ``u_core.u_phase.u_mul.b_first[8]``. The ECO made route-2 worse, although its own estimate after repair read +0.117 ns setup and +0.050 ns hold: it split the three clock buffers over the fanout limit (that item now passes), moved 50 leaf buffers next to their sinks, inserted 360 hold buffers and 32 repair buffers, and routed 2,414 nets again. The worst capacitance after it is a line-buffer read register (``u_core.u_band_1.u_line.rdata[30]``, 872 fF against 489 fF on route-1), and the worst clock-pin slew lies on ``u_core.u_band_1.lb_rd_valid``. Which of these edits caused the loss was not found. The flow's extraction (6_final.spef, used by the ECO) and the sign-off extraction were not compared on these nets.
 
-Not done: a whole sign-off run, the ECO's diagnosis, the power ratios and the four-state reset script on the routed netlist.
+
+The ECO's loss
+--------------
+
+The ECO's log shows the cause. Its detailed_placement legalized every cell (``total displacement 11920.5 u``, ``max displacement 136.6 u``), and every net of a cell that moved lost its wires: ``ECO: wires of 2414 nets removed``. The global router then planned those nets after all the others, in what capacity was left round the column's ends, and the detailed router followed its guides. ``report_wire_length -detailed_route`` on the databases before and after the ECO:
+
+=============================================== ============= ============= ==============================================
+Net                                             Before (um)   After (um)    Worst pin at sign-off after the ECO
+=============================================== ============= ============= ==============================================
+u_core.lb_rd_data[94] (line-buffer read data)   977.10        4,913.93      capacitance 872 fF at its register
+_063342_                                        1,747.76      4,868.14      capacitance 812 fF at _142821_/Y
+_059755_                                        1,055.90      3,394.70      slew 10.06 ns at _139097_/C1
+=============================================== ============= ============= ==============================================
+
+The ECO was run again on route-2's database in three trials (diagnostic runs, with their own output folders):
+
+- Unmoved cells locked around detailed_placement, leaf-buffer moves kept: 58,957 cells locked and 487 nets routed again, but the inputs of the moved leaf buffers became long clock wires (``clknet_4_11_0_u_core.u_phase.g_band[0].band_clk``, 28 um before, 2,231 um after), and check_placement failed on 62 cells off the site grid: the output delay cells of the step before had been locked before they were ever legalized. The lock now leaves out every cell with an unrouted net, and the leaf moves were taken out of flow/eco_clocks.tcl.
+- Lock, no leaf moves: 58,399 cells locked, 533 nets routed again. The sign-off command (slack, clocks and electrical only) then read setup -1.262 ns (48 endpoints, ``u_core.u_stream.lb_rd_req[0]`` to a line-buffer SRAM's A_MEN), func hold -0.038 ns at slow and -0.019 ns at fast (one and two endpoints), shift-mode hold -1.396 ns at slow (nine endpoints, each chain's scan input to its first flop), 186 slew pins (worst a line-buffer SRAM's A_ADDR[5], 2.885 ns against 0.595), 108 capacitance pins (506 fF on a hold buffer) and clock-pin slew 370 ps on 80 pins. Against the ECO of 2b64cf4 this is 4.9 ns of setup and 1.8 ns of hold better.
+- The same with a global-route adjustment of 0.1 in the ECO in place of 0.3: the rerouted nets came to 131,576 um against 134,160 um, and 26 nets against 31 still grew by more than 300 um. It was not adopted. Those nets are the repaired street-crossing nets themselves (``net13484``, 1,701 um before, 2,842 um after), whose new buffers stand in another street than their loads.
+
+The ECO's own estimate had read +0.117 ns of setup because it read the flow's extraction, which puts the worst setup of the unrepaired database at -0.436 ns where the sign-off extraction puts it at -1.251 ns: the sign-off command sets the cuts to 20 ohm and scales each corner, the flow keeps the technology LEF's cut resistance. From ead4425 the ECO stage runs the sign-off command's parasitics check on the routed database and repairs against its slow and fast SPEF, one per corner; it then started from -1.373 ns of setup and -0.536 ns of hold and estimated +0.033 ns and +0.050 ns after repair. The scan inputs' shift-mode hold, which the flow's constraints do not see (they time the converter bus against adc_clk), gets three delay cells on each core_clk chain in flow/eco_scan.tcl, counted at the slow corner with the shift constraints (+0.216 to +0.301 ns after).
