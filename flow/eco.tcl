@@ -32,8 +32,11 @@ source flow/route_layers.tcl
 global_route -start_incremental
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 source flow/eco_clocks.tcl
-repair_design -verbose
-repair_timing -setup -hold -setup_margin 0.02 -hold_margin 0.05 -repair_tns 100 -verbose
+# The margins cover the difference between the repair's estimate of the rerouted nets and sign-off's extraction of
+# them: with 0.02 ns and 0.05 ns, and none on slew and capacitance, sign-off read -0.118 ns of setup, -0.030 ns of
+# hold, 123 slew and 99 capacitance pins on route-2 after this ECO (ead4425).
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -hold -setup_margin 0.15 -hold_margin 0.10 -repair_tns 100 -verbose
 # Cells that the repair left where they were, with every net routed, are locked while the new, resized and moved
 # cells are legalized, so that few nets lose their wires (2,414 on route-2 without the lock, 487 with it).
 proc routed {inst} {
@@ -75,13 +78,46 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "ECO: wires of $touched nets removed"
+# The delay cells of the output and scan-input steps come with nets that have no wires. The incremental router plans
+# only the nets that changed in this session, and on route-2 five of them were left open, so each net without wires
+# is connected again here, which marks it as changed.
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] < 2} continue
+    lappend nets $net
+  }
+  return $nets
+}
+set reconnected 0
+foreach net [unrouted_nets] {
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+  incr reconnected
+}
+puts "ECO: $reconnected nets without wires marked for routing"
 global_route -end_incremental
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # routing and fill
-detailed_route -verbose 1 \
-  -output_drc [file join [file dirname $::env(OUTPUT)] 6_eco_drc.rpt]
+set drc_report [file join [file dirname $::env(OUTPUT)] 6_eco_drc.rpt]
+detailed_route -verbose 1 -output_drc $drc_report
+# antenna repair on the rerouted nets, as the flow's routing stage does it (45 nets broke the rule without it)
+set round 0
+while {[check_antennas] && $round < 5} {
+  repair_antennas
+  detailed_route -verbose 1 -output_drc $drc_report
+  incr round
+}
+puts "ECO: $round antenna repair rounds"
+# every net with a driver and a load is routed
+set open [unrouted_nets]
+if {[llength $open]} {
+  error "ECO: [llength $open] nets left without wires: [lmap net [lrange $open 0 9] {$net getName}]"
+}
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 check_placement
