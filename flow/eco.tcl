@@ -78,9 +78,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "ECO: wires of $touched nets removed"
-# The delay cells of the output and scan-input steps come with nets that have no wires. The incremental router plans
-# only the nets that changed in this session, and on route-2 five of them were left open, so each net without wires
-# is connected again here, which marks it as changed.
+# Nets that the router leaves without wires (the delay cells of flow/eco_scan.tcl, when they stood within one routing
+# cell of each other, got no global route) are found after routing.
 proc unrouted_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -90,14 +89,6 @@ proc unrouted_nets {} {
   }
   return $nets
 }
-set reconnected 0
-foreach net [unrouted_nets] {
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
-  incr reconnected
-}
-puts "ECO: $reconnected nets without wires marked for routing"
 global_route -end_incremental
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -34,10 +34,17 @@ foreach bit {0 1 2 3 4 5 6 7 8 9} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    # Each cell stands halfway between the driver of the net that it splits and the pin that it then drives, so that
+    # no two of them share a routing cell: cells left on one spot got no global route and stayed open on route-2.
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x0 y0
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x1 y1
+    set box [$block getCoreArea]
+    set x [expr {min(max(($x0 + $x1) / 2, [$box xMin]), [$box xMax]) / double($dbu)}]
+    set y [expr {min(max(($y0 + $y1) / 2, [$box yMin]), [$box yMax]) / double($dbu)}]
     set label scan_in_${bit}_hold_$stage
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name $net] -load_pins [list [get_full_name $pin]] \
-      -location [lmap value $location {expr {double($value) / $dbu}}] -buffer_name $label -net_name ${label}_net
+      -location [list $x $y] -buffer_name $label -net_name ${label}_net
     incr stage
     incr added
   }
