@@ -137,8 +137,8 @@ eco: final
 		DATABASE=$(RESULTS)/6_final.odb SPEF=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef FAST_LIBS="$(FAST_LIBS)" \
 			OUTPUT=$(ECO_RESULTS)/6_0_outputs.odb $(OPENROAD) flow/eco_outputs.tcl > $(LOGS)/6_eco_outputs.log 2>&1 && \
 		DATABASE=$(ECO_RESULTS)/6_0_outputs.odb SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef SLOW_LIBS="$(SLOW_LIBS)" \
-			OUTPUT=$(ECO_RESULTS)/6_0_scan.odb $(OPENROAD) flow/eco_scan.tcl > $(LOGS)/6_eco_scan.log 2>&1 && \
-		DATABASE=$(ECO_RESULTS)/6_0_scan.odb SLOW_SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+			OUTPUT=$(ECO_RESULTS)/6_0_scan_plan.txt $(OPENROAD) flow/eco_scan.tcl > $(LOGS)/6_eco_scan.log 2>&1 && \
+		DATABASE=$(ECO_RESULTS)/6_0_outputs.odb SCAN_PLAN=$(ECO_RESULTS)/6_0_scan_plan.txt SLOW_SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
 			FAST_SPEF=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 			PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 			OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 && \

@@ -1,5 +1,5 @@
-# openroad flow/eco.tcl with DATABASE, SLOW_SPEF, FAST_SPEF, SLOW_LIBS, FAST_LIBS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER
-# and OUTPUT set
+# openroad flow/eco.tcl with DATABASE, SCAN_PLAN, SLOW_SPEF, FAST_SPEF, SLOW_LIBS, FAST_LIBS, MIN_ROUTING_LAYER,
+# MAX_ROUTING_LAYER and OUTPUT set
 # Setup and hold are repaired on the routed database with the sign-off command's extraction at each corner, and only
 # the nets that changed are routed again. The flow's own extraction reads the cuts at the technology LEF's
 # resistance and sign-off's at 20 ohm, and on route-2 their worst setup slacks differed by 0.8 ns.
@@ -31,6 +31,33 @@ foreach inst [[ord::get_db_block] getInsts] {
 source flow/route_layers.tcl
 global_route -start_incremental
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# scan-input delay cells, counted by flow/eco_scan.tcl; each stands halfway along the net that it splits
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_cells 0
+set file [open $::env(SCAN_PLAN)]
+foreach line [split [string trim [read $file]] \n] {
+  lassign $line name count
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "ECO: scan plan pin $name not found"
+  }
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x0 y0
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x1 y1
+    set box [$block getCoreArea]
+    set x [expr {min(max(($x0 + $x1) / 2, [$box xMin]), [$box xMax]) / double($dbu)}]
+    set y [expr {min(max(($y0 + $y1) / 2, [$box yMin]), [$box yMax]) / double($dbu)}]
+    set label scan_hold_$scan_cells
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name $net] -load_pins [list [get_full_name $pin]] \
+      -location [list $x $y] -buffer_name $label -net_name ${label}_net
+    incr scan_cells
+  }
+}
+close $file
+puts "ECO: $scan_cells scan-input delay cells"
 source flow/eco_clocks.tcl
 # The margins cover the difference between the repair's estimate of the rerouted nets and sign-off's extraction of
 # them: with 0.02 ns and 0.05 ns, and none on slew and capacitance, sign-off read -0.118 ns of setup, -0.030 ns of
@@ -78,8 +105,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "ECO: wires of $touched nets removed"
-# Nets that the router leaves without wires (the delay cells of flow/eco_scan.tcl, when they stood within one routing
-# cell of each other, got no global route) are found after routing.
+# Nets that the router leaves without wires are found after routing (delay cells inserted in an earlier session were
+# left open on route-2).
 proc unrouted_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {

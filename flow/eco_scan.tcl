@@ -1,9 +1,12 @@
-# openroad flow/eco_scan.tcl with DATABASE, SPEF, SLOW_LIBS and OUTPUT set
+# openroad flow/eco_scan.tcl with DATABASE, SPEF, SLOW_LIBS and OUTPUT (a plan file) set
 # In shift mode each chain's scan input arrives 2 ns after its clock at the pin (the shift constraints), but the
 # clock reaches the chain's first flop about 3.4 ns after the pin at the slow corner, so that flop's hold fails by up
 # to 1.4 ns. The flow's own constraints time the converter bus against adc_clk and do not see it. Each scan input
 # gets delay cells in front of the pin that it reaches, counted at the slow corner with the shift constraints, where
-# the clock's latency is longest.
+# the clock's latency is longest. The cells are counted here, in a session with the shift constraints, and written
+# to a plan: one line for each pin, with the number of cells in front of it. flow/eco.tcl inserts them inside its
+# routing session, since cells inserted in a session of their own were left unrouted by its incremental router
+# (12 open nets on route-2).
 foreach library $::env(SLOW_LIBS) {
   read_liberty $library
 }
@@ -17,6 +20,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 set hold_target 0.15
 set added 0
+set plan [dict create]
 foreach bit {0 1 2 3 4 5 6 7 8 9} {
   set port [get_ports adc_data\[$bit\]]
   set stage 0
@@ -45,6 +49,7 @@ foreach bit {0 1 2 3 4 5 6 7 8 9} {
     set label scan_in_${bit}_hold_$stage
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name $net] -load_pins [list [get_full_name $pin]] \
       -location [list $x $y] -buffer_name $label -net_name ${label}_net
+    dict incr plan [get_full_name $pin]
     incr stage
     incr added
   }
@@ -52,4 +57,8 @@ foreach bit {0 1 2 3 4 5 6 7 8 9} {
   puts [format "Scan input adc_data\[%d\] %d delay cells, hold %.3f ns at the slow corner" $bit $stage $slack]
 }
 puts "Scan: $added delay cells"
-write_db $::env(OUTPUT)
+set file [open $::env(OUTPUT) w]
+dict for {pin count} $plan {
+  puts $file [list $pin $count]
+}
+close $file

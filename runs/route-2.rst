@@ -59,3 +59,5 @@ The ECO was run again on route-2's database in three trials (diagnostic runs, wi
 - The same with a global-route adjustment of 0.1 in the ECO in place of 0.3: the rerouted nets came to 131,576 um against 134,160 um, and 26 nets against 31 still grew by more than 300 um. It was not adopted. Those nets are the repaired street-crossing nets themselves (``net13484``, 1,701 um before, 2,842 um after), whose new buffers stand in another street than their loads.
 
 The ECO's own estimate had read +0.117 ns of setup because it read the flow's extraction, which puts the worst setup of the unrepaired database at -0.436 ns where the sign-off extraction puts it at -1.251 ns: the sign-off command sets the cuts to 20 ohm and scales each corner, the flow keeps the technology LEF's cut resistance. From ead4425 the ECO stage runs the sign-off command's parasitics check on the routed database and repairs against its slow and fast SPEF, one per corner; it then started from -1.373 ns of setup and -0.536 ns of hold and estimated +0.033 ns and +0.050 ns after repair. The scan inputs' shift-mode hold, which the flow's constraints do not see (they time the converter bus against adc_clk), gets three delay cells on each core_clk chain in flow/eco_scan.tcl, counted at the slow corner with the shift constraints (+0.216 to +0.301 ns after).
+
+A fourth trial aimed at the clock-pin slew (370 ps at typical on 80 pins, every one on a leaf net whose buffer stands 250 to 1,219 um from its registers, measured with the sign-off extraction in a session of its own): every group of registers more than 200 um from its leaf driver was given a sg13g2_buf_8 of its own at the group's middle (119 groups), ahead of the ECO's repair, on the ECO of ead4425. Sign-off (slack, clocks, electrical) read it worse on every count: clock-pin slew 941.6 ps (11 pins), setup -2.283 ns (105 endpoints), hold -0.456 ns at slow and -0.397 ns at fast (162 endpoints), 231 slew and 119 capacitance pins. The long wire now ran into each new buffer's input over the column's end, and the ECO's reroute detoured it. It was not adopted; the clock-pin slew is left to a change in the tree's construction (leaf buffers kept in the street of their registers), which has not been made.
