@@ -31,3 +31,18 @@ Diagnosis of the new failures, in the ECO's own log and the reports:
 - The five open nets: flow/eco_scan.tcl put each scan input's three delay cells on the first flop's spot. Where detailed_placement moved the flop rather than the delay cells, the cells' nets never changed in the ECO's routing session, so the incremental global router gave them no route and the detailed router left them open. The ECO now places each delay cell halfway along the net that it splits, and fails the stage when any net with a driver and a load has no wires after routing. That check failed the next ECO run on exactly these five nets (``Error: eco.tcl, 120 ECO: 5 nets left without wires``), before the placement change.
 - The antenna nets: the ECO routed 529 nets again without the antenna repair that the flow's routing stage runs. The ECO now runs check_antennas and repair_antennas with another detailed route, up to five rounds.
 - The remaining setup, hold, slew and capacitance misses: the repair had no slew or capacitance margin and 0.02 ns and 0.05 ns of timing margin, against estimates of the rerouted nets that sign-off read worse. The ECO now repairs with 20% slew and capacitance margins and 0.15 ns and 0.10 ns of setup and hold margin.
+
+The project's own scripts ran after the sign-off command in the same ``make signoff``, on the ECO database with the flow's extraction (6_final.spef):
+
+================= ========================================================================================================
+Script            Result
+================= ========================================================================================================
+clock_gates       PASS, 97.7% of flops behind clock gates (at least 90%)
+sram_idle         PASS, no SRAM enable in the idle run
+reset_x           PASS, no control output unknown after reset (four-state Icarus run)
+power_ratios      FAIL: idle/full 0.058 (at most 0.15), half/full 0.625 (at most 0.60); full load 57.44 mW, half aperture 35.90 mW, idle 3.32 mW of standard-cell power at the typical corner, clock 24.9, 16.7 and 2.3 mW of it
+scan_shift        PASS, all ten chains exact (1,043 to 1,044 periods on core_clk, 544 on adc_clk, 77 on ring_clk)
+port_skew         PASS, capture flops within 0.372 ns of their mean arrival (at most 0.4 ns); worst setup 2.288 ns and hold 0.589 ns at the fast corner
+================= ========================================================================================================
+
+``make signoff`` ended with ``Error 1``, as it must with a failed check. The half-aperture ratio had read 0.590 at placement without a clock tree; with the tree, the clock's share is 16.7 of 35.9 mW at half aperture against 24.9 of 57.4 mW at full load, because the tree above the band gates runs whatever the aperture. The fix lies in gating higher in the tree (the band's root gate driving a shorter ungated trunk) or in a tree built per band; neither has been made.
