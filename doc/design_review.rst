@@ -1,7 +1,7 @@
 Lomond-PCP design review
 ========================
 
-This table records the faults found by working concrete cases through the plan of Lomond-PCP: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault is given with its failing case and severity, and each is either fixed in the plan or answered with the reason for leaving it. The last column names the bench run, script or flow run that shows the fix. The bench runs and the placement runs named here have been run and pass. The sign-off checks named here were run on the routed layout of route-1 and its ECO database. The crossings check passes with the synchronizer of R6 listed. The electrical check holds the listed output pad pins of R11 to their tables' range, and its remaining misses lie on core nets. The converter ports of R12 meet setup and hold at both corners, and the capture flops' clock spread passes the port-skew check. Setup and hold as a whole do not pass yet (runs/route-1.rst).
+This table records the faults found by working concrete cases through the plan of Lomond-PCP: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault is given with its failing case and severity, and each is either fixed in the plan or answered with the reason for leaving it. The last column names the bench run, script or flow run that shows the fix. The bench runs and the placement runs named here have been run and pass. The sign-off checks named here were last run whole in signoff-1, the sign-off of a clean build of ead4425 to GDS. The crossings check passes with the synchronizer of R6 listed (1,317 crossings). The electrical check holds the listed output pad pins of R11 to their tables' range, and its remaining misses lie on core nets. The converter ports of R12 meet setup and hold at both corners in the port-skew script (worst setup 1.084 ns and hold 0.138 ns at the slow corner, 2.288 ns and 0.589 ns at the fast), and the capture flops' clock spread passes it (0.372 ns against 0.4 ns). Global routing of the column floor of R10 had no overflow on route-2 and in signoff-1 (``Total 3362886 500264 14.88% 0 / 0 / 0`` after the clock tree). Setup and hold as a whole do not pass yet (runs/signoff-1.rst).
 
 Plan review
 -----------

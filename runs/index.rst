@@ -12,6 +12,7 @@ place-2      506cd63  4      placement     +0.555   0        not    0          n
 route-1      e427129  4      GDS           -1.442   -16.116  -0.912 0          0     1,970,203     :doc:`route-1`
 route-2      c582bd7  4      routed        -0.436   -1.096   -0.845 0          0     1,973,001     :doc:`route-2`
 route-2 ECO  2b64cf4  4      ECO, GDS      -6.176   -125.3   -1.827 n/a        n/a   n/a           :doc:`route-2`
+signoff-1    ead4425  4      sign-off      -0.118   -0.913   -1.130 0          0     1,980,090     :doc:`signoff-1`
 ============ ======== ====== ============= ======== ======== ====== ========== ===== ============= ==============================
 
-"not" means that hold was not repaired or judged at that stage. The row "route-2 ECO" gives the sign-off command's reading (slow corner, hold included), since the ECO stage has no report of its own after routing. DRC is the detailed router's count of violations; the kit's DRC deck on route-1 found only fill density markers, listed in its record.
+"not" means that hold was not repaired or judged at that stage. The rows "route-2 ECO" and "signoff-1" give the sign-off command's reading (slow corner, hold included), since the ECO stage has no report of its own after routing; signoff-1's hold is the shift-mode scan-input hold at the slow corner, on nets that the ECO left open, and its area is the sign-off command's cell and macro area. signoff-1 was built from a clean checkout and judged by one whole sign-off run. DRC is the detailed router's count of violations; the kit's DRC deck on route-1 found only fill density markers, listed in its record.
