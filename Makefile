@@ -180,3 +180,6 @@ test-model:
 
 test-signoff:
 	signoff run signoff/lomond_pcp.toml --only lock,design,bench,coverage,mutants
+
+# hand-off, power and check targets, one file each
+include $(wildcard make/*.mk)

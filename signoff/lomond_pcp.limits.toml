@@ -112,3 +112,9 @@ load_ff = 5000
 [[goal]]
 figure = "bench_pair_cycles"
 max = 23000
+
+# outline at RTL freeze: the square core that holds the frozen design's cells and SRAMs at 53% utilization
+# (1,844.64 um) inside the pad ring, a die of 2,570 um square
+[[goal]]
+figure = "die_area_um2"
+max = 6605000
