@@ -153,7 +153,7 @@ eco-gds: eco
 		$(KIT_KLAYOUT) -r flow/fill.py -rd input=$(ECO_RESULTS)/6_kitfill.gds -rd output=$(ECO_RESULTS)/6_chip.gds'
 
 # Every check runs, and the target fails at the end if any of them failed.
-signoff: eco-gds timing check-floorplan
+signoff: eco-gds timing check-floorplan synth-netlist
 	status=0; \
 	signoff run signoff/lomond_pcp.toml --record || status=1; \
 	$(PYTHON) scripts/signoff/clock_gates.py $(ECO_RESULTS)/6_final.odb || status=1; \
@@ -162,6 +162,7 @@ signoff: eco-gds timing check-floorplan
 	$(PYTHON) scripts/signoff/power_ratios.py $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef || status=1; \
 	$(PYTHON) scripts/signoff/scan_shift.py $(ECO_RESULTS)/6_final.odb || status=1; \
 	$(PYTHON) scripts/signoff/port_skew.py $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef || status=1; \
+	$(PYTHON) scripts/signoff/top_layer.py $(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 clean-flow:

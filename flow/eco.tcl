@@ -58,6 +58,11 @@ foreach line [split [string trim [read $file]] \n] {
 }
 close $file
 puts "ECO: $scan_cells scan-input delay cells"
+# The functional repair sees the scan inputs held off by case analysis, so it took the scan and output delay cells for
+# plain buffers and sized them down (all 24 scan cells ended as sg13g2_buf_1 in signoff-2).
+set held [get_cells -quiet {scan_hold_* out_*_hold_*}]
+set_dont_touch $held
+puts "ECO: [llength $held] delay cells held from repair"
 source flow/eco_clocks.tcl
 # The margins cover the difference between the repair's estimate of the rerouted nets and sign-off's extraction of
 # them: with 0.02 ns and 0.05 ns, and none on slew and capacitance, sign-off read -0.118 ns of setup, -0.030 ns of
