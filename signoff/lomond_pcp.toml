@@ -7,7 +7,8 @@ variant = "lanes4"
 eco = "lanes4_eco"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/lomond_pcp/$variant/1_2_yosys.v"
+# synthesis output without the buffers of ABC's area script, which the floorplan stage removes (make synth-netlist)
+synth = "build/flow/results/ihp-sg13g2/lomond_pcp/$variant/1_synth_unbuffered.v"
 odb = "build/flow/results/ihp-sg13g2/lomond_pcp/$eco/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/lomond_pcp/$eco/6_chip.gds"
 
