@@ -88,12 +88,12 @@ early: place
 	signoff run signoff/lomond_pcp.toml --early $(RESULTS)/3_place.odb
 
 cts: place
-	$(STAGE) cts --after place --output $(RESULTS)/4_cts.odb --files flow/cts_repair.tcl --settings $(CTS_SETTINGS) -- \
+	$(STAGE) cts --after place --output $(RESULTS)/4_cts.odb --files flow/cts_repair.tcl flow/clock_leaves.tcl --settings $(CTS_SETTINGS) -- \
 		$(ORFS) do-4_1_cts do-4_cts
 	grep -h "^Capture\|^worst slack\|^tns" $(LOGS)/4_1_cts.log
 
 grt: cts
-	$(STAGE) grt --after cts --output $(RESULTS)/5_1_grt.odb --files flow/route_layers.tcl flow/antennas.tcl \
+	$(STAGE) grt --after cts --output $(RESULTS)/5_1_grt.odb --files flow/route_layers.tcl flow/grt_repair.tcl flow/antennas.tcl \
 		--settings $(GRT_SETTINGS) -- \
 		$(ORFS) do-5_1_grt
 
@@ -152,10 +152,12 @@ eco-gds: eco
 		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(ECO_RESULTS)/6_kitfill.gds -rd no_activ $(ECO_RESULTS)/6_seal.gds && \
 		$(KIT_KLAYOUT) -r flow/fill.py -rd input=$(ECO_RESULTS)/6_kitfill.gds -rd output=$(ECO_RESULTS)/6_chip.gds'
 
-# Every check runs, and the target fails at the end if any of them failed.
+# Every check runs, and the target fails at the end if any of them failed. The project's scripts run beside the
+# sign-off command, which takes about an hour.
 signoff: eco-gds timing check-floorplan synth-netlist
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/lomond_pcp.toml --record || status=1; \
+	signoff run signoff/lomond_pcp.toml --record > build/signoff/run.log 2>&1 & run=$$!; \
 	$(PYTHON) scripts/signoff/clock_gates.py $(ECO_RESULTS)/6_final.odb || status=1; \
 	$(PYTHON) scripts/signoff/sram_idle.py --netlist $(ECO_RESULTS)/6_final.odb || status=1; \
 	$(PYTHON) scripts/signoff/reset_x.py --netlist $(ECO_RESULTS)/6_final.odb || status=1; \
@@ -163,6 +165,13 @@ signoff: eco-gds timing check-floorplan synth-netlist
 	$(PYTHON) scripts/signoff/scan_shift.py $(ECO_RESULTS)/6_final.odb || status=1; \
 	$(PYTHON) scripts/signoff/port_skew.py $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef || status=1; \
 	$(PYTHON) scripts/signoff/top_layer.py $(ECO_RESULTS)/6_final.odb || status=1; \
+	$(PYTHON) tests/gate_mbist/mbist_gate.py $(ECO_RESULTS)/6_final.odb --work build/mbist_gate/$(ECO_VARIANT) \
+		--fault $(MBIST_FAULT) --address $(MBIST_FAULT_ADDRESS) --bit $(MBIST_FAULT_BIT) --value $(MBIST_FAULT_VALUE) \
+		--expect $(MBIST_EXPECT) --threads $(MBIST_THREADS) || status=1; \
+	wait $$run || status=1; \
+	cat build/signoff/run.log; \
+	$(PYTHON) scripts/ir_map.py --run build/signoff/lomond_pcp --config signoff/lomond_pcp.toml --images doc/images \
+		--label "$$(git rev-parse --short HEAD)" || status=1; \
 	exit $$status
 
 clean-flow:

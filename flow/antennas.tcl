@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] grt_repair.tcl]
+
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect

@@ -84,8 +84,8 @@ export CAP_MARGIN = 20
 # global route
 # Antennas are repaired in the hook with a margin, in place of the stock repair.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_layers.tcl
-# With the fitted wire model the repair after global routing inserted 340 buffers and the incremental route then
-# ended congested (GRT-0116). Repair waits for the ECO, which works from extracted parasitics.
+# The stock repair after global routing is left out: flow/grt_repair.tcl repairs slew, capacitance and setup on the
+# global routes in the hook, and hold waits for the ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1

@@ -6,6 +6,8 @@ set_propagated_clock [all_clocks]
 # With both corners loaded, the latency of out_clk mixes them (slow pad against fast data) and shows hold misses of
 # several ns on the output bus that neither corner has. Output hold is judged one corner at a time after routing.
 set_false_path -hold -to [get_ports {out_data[*] out_frame out_valid}]
+source [file join [file dirname [info script]] clock_leaves.tcl]
+detailed_placement
 estimate_parasitics -placement
 
 # converter capture delays

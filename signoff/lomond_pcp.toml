@@ -29,6 +29,10 @@ sources.VDD = [["TopMetal2", 345.44, 792.28], ["TopMetal2", 1788.99, 304.44], ["
                ["TopMetal2", 1402.99, 2265.76], ["TopMetal2", 1981.99, 2265.76]]
 sources.VSS = [["TopMetal2", 310.5, 871.65], ["TopMetal2", 1815.65, 310.5], ["TopMetal2", 2259.5, 1658.65],
                ["TopMetal2", 1429.65, 2259.5], ["TopMetal2", 2008.65, 2259.5]]
+# Power and IR drop are judged over the B gate of the full_load run, in which all eight elements are busy. The
+# bench prints the gate's ends as FIGURE lines, so the window follows the bench.
+from_ns = "b_gate_start_ns"
+to_ns = "b_gate_end_ns"
 
 [[mode]]
 name = "func"
