@@ -317,7 +317,7 @@ north            8                2                     0                    12 
 total            49               5                     4                    67 of 92
 ================ ================ ===================== ==================== ==============
 
-The converter bus runs in channel and bit order from adc_data[0] on the south edge, toward the south-west corner and up the west edge to adc_data[23], with adc_frame and adc_clk between adc_data[11] and adc_data[12]. adc_clk then lies 1.22 mm along the pad ring from adc_data[0] and 0.96 mm from adc_data[23]. The south converter pads and their I/O pair end 720 um east of the corner cell, west of the SRAM column. The output bus runs south to north on the east edge with out_clk in its middle, between two I/O pairs. The north signal pads sit over the west floor, with core_clk the nearest to the centre. The slot of every pad is listed in the Lomond-PCP integration notes (section Pad order). The pad plan is derived again from the die of the first placement, keeping these sides and this order.
+The converter bus runs in channel and bit order from adc_data[0] on the south edge, toward the south-west corner and up the west edge to adc_data[23], with adc_frame and adc_clk between adc_data[11] and adc_data[12]. adc_clk then lies 1.22 mm along the pad ring from adc_data[0] and 0.96 mm from adc_data[23]. The south converter pads and their I/O pair end 720 um east of the corner cell, west of the SRAM column. The output bus runs south to north on the east edge with out_clk in its middle, between two I/O pairs. The north signal pads sit at the west end of the north edge, over the west floor, with core_clk the westmost. The slot of every pad is listed in the Lomond-PCP integration notes (section Pad order). The pad plan is derived again from the die of the first placement, keeping these sides and this order. On the die of RTL freeze (2,570 um square) the west and east pads are spread evenly along their edges.
 
 Power grid
 ~~~~~~~~~~
