@@ -30,3 +30,8 @@ The ECO now closes what it was changed for (opens, antennas, parasitics) and los
 Not done: the dont-touch on the delay cells, and an ECO that rebuffers after routing (repair_design on the routed nets with the sign-off extraction) rather than from estimates before it.
 
 The project's scripts on signoff-2's database (started by hand with the signoff target's command lines): clock_gates PASS 97.7%, sram_idle PASS, reset_x PASS, scan_shift PASS (ten chains exact), port_skew PASS (0.372 ns; worst setup 1.087 ns and hold 0.161 ns at the slow corner), power_ratios FAIL (idle/full 0.058, half/full 0.625 against 0.60; 57.60, 36.00 and 3.34 mW).
+
+A second whole sign-off run on the same database
+------------------------------------------------
+
+The sign-off command ran once more on signoff-2's database with the configuration of 34b553d: sign-off reads the synthesized netlist without ABC's buffers, and power and IR are judged over the full-load B gate. It was started by a dry run of ``make signoff`` (``make -n``), which executed the recipe because that line then called make; the recipe no longer does. Its verdict was the same, ``SIGNOFF OPEN``, 25 checks pass, with routing, slack, clocks and electrical open. The figures that the configuration moved: synth_cells 46,081 (89,954 before), power 80.72 mW over the B gate (34.14 mW over the whole run), IR drop 0.697% on VDD (8.36 mV at clkbuf_4_15_0_core_clk_core_regs, 925.7, 1342.4 um) and 0.441% on VSS, and the goals check passed both goals, the new die area of 6,604,900 um2 among them. Its console log was cut short by a second dry run, so the figures come from its report.json.
