@@ -69,6 +69,10 @@ source flow/eco_clocks.tcl
 # hold, 123 slew and 99 capacitance pins on route-2 after this ECO (ead4425).
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -hold -setup_margin 0.15 -hold_margin 0.10 -repair_tns 100 -verbose
+# Hold buffers that the repair put on long nets drove up to 571 fF in signoff-3, so slew and capacitance are repaired
+# once more. global_connect passes over cells that are held, which left the delay cells without supplies.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+unset_dont_touch $held
 # Cells that the repair left where they were, with every net routed, are locked while the new, resized and moved
 # cells are legalized, so that few nets lose their wires (2,414 on route-2 without the lock, 487 with it).
 proc routed {inst} {
