@@ -121,9 +121,10 @@ set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # With scan_en held low the first register of each core_clk chain takes D, so adc_data[0] to adc_data[7] reach no
-# core_clk register in function or memory test. Their only paths into core_clk, to the chains' scan inputs, are timed
-# in shift mode, whose hold needs delay cells on them that the adc_clk-to-core_clk bound above would not allow.
+# core_clk register in function or memory test. Their only paths into core_clk, to the chains' scan inputs, carry
+# nothing there and are bounded by one converter period. Shift mode times them, and its hold needs delay cells on them
+# that the one-core-period crossing bound above would not allow.
 if {$mode in {func mbist}} {
-  set_false_path -from [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6]
-                                   adc_data[7]}] -to [get_clocks core_clk]
+  set_max_delay -ignore_clock_latency -from [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4]
+                                                       adc_data[5] adc_data[6] adc_data[7]}] -to [get_clocks core_clk] 20.0
 }
