@@ -302,7 +302,7 @@ test_mode and scan_en are constants in every timed mode, so the delay of their f
 Known limits
 ------------
 
-The sign-off verdict of signoff-2 is SIGNOFF OPEN: 25 checks pass, among them DRC, LVS, IR drop, crossings, equivalence, gate-level simulation, power and the testbench, and routing, slack, clocks and electrical are open. signoff-2 was run by hand in the working build, not from a clean checkout. The last whole run from a clean checkout, signoff-1 (ead4425), read SIGNOFF FAIL on five open nets and 45 antenna nets, which the ECO of signoff-2 removed. Every open item is listed below with its figure. The first six rows stand in the sign-off pending list (signoff/pending) under slack, electrical, clocks and routing.
+The release run of 1.0, signoff-4 (7079a2e, one make signoff from a clean checkout), reads SIGNOFF FAIL: 24 checks pass, among them DRC, LVS, IR drop, antennas, crossings, equivalence, gate-level simulation, power and the testbench; constrained failed on the scan inputs' false path in function, which 3e8214d replaces by a bound (a partial run on the same database passes it); routing, slack, clocks and electrical are open. Figures elsewhere in these notes come from signoff-2 where they name it; setup, hold, slew and power below are signoff-4's. Every open item is listed here with its figure, and the first five stand in the sign-off pending list (signoff/pending).
 
 .. list-table::
    :header-rows: 1
@@ -311,33 +311,24 @@ The sign-off verdict of signoff-2 is SIGNOFF OPEN: 25 checks pass, among them DR
    * - Item
      - Figure (run)
      - Effect on integration
-   * - Setup, func and mbist
-     - -2.035 ns at the slow corner on 42 endpoints, 20.16 ns in all: a line-buffer read register of pair 1 behind a long-wire buffer that the ECO added (wire20220), the MBIST fail flags of the line buffers of pairs 0 and 1, and the phase estimator. +0.897 ns at the typical corner and +1.372 ns at the fast corner (signoff-2)
-     - 115 MHz is not assured at 1.08 V and 125 C. The phase estimate and the line-buffer fail flags are at risk there
-   * - Hold, func and mbist
-     - -0.051 ns at the fast corner (-0.041 and -0.042 ns at slow and typical) on one endpoint, u_core.u_band_0.word_even[10] to A_DIN[10] of the line buffer of pair 0 (signoff-2)
-     - one line-buffer write bit of pair 0 is not assured
-   * - Hold, shift
-     - -1.061 ns at the slow corner on 8 scan-input endpoints, whose delay cells the ECO left as sg13g2_buf_1 (the likely cause, the repair that follows in the same session, is not confirmed). -0.001 ns at typical, passes at fast (signoff-2)
-     - the tester holds each scan input 3.07 ns after the shift clock edge (section Scan test)
+   * - Hold, every mode
+     - -0.053 ns at the fast corner from u_core.u_band_0.word_even[10] to A_DIN[10] of the line buffer of pair 0, and -0.051 ns at the slow corner on two phase-estimator registers, also in shift mode (signoff-4). Setup is met in every mode and corner, worst +0.025 ns
+     - one line-buffer write bit of pair 0 and two estimator bits are not assured
    * - Slew and capacitance
-     - 248 pins over the slew limit at the slow corner (worst 5.876 ns against 2.507 ns at u_core.u_phase.g_band[0].u_cg_band.u_cell/GATE), 32 at typical, 14 at fast. 89 pins over the capacitance limit at the slow corner (worst 634.9 fF against 300 fF at wire20220), on nets that the ECO routed again round the SRAM column's end (signoff-2)
+     - 74 pins over the slew limit and 32 over the capacitance limit at the slow corner (worst 3.766 ns and 571.3 fF, mostly on the ECO's hold buffers), and the reference SRAM's A_ADDR[4] at 0.997 ns against 0.476 ns at typical (signoff-4)
      - timing on these nets rests on Liberty tables used beyond their range
-   * - Clock-pin slew
-     - 383.7 ps at the typical corner on 81 of 8,968 clock pins, against 150 ps. The worst is u_core.u_out.out_clk, the register that makes out_clk (signoff-2)
-     - out_clk's launch edge is slower than planned. The bus window above includes it
+   * - Clock-pin slew and port skew
+     - 203.3 ps at the typical corner on 5 of 8,968 clock pins against 150 ps; in shift mode the port register u_core.u_regs.phase_value[10] is clocked 1.570 ns from the mean against 1.5 ns (signoff-4)
+     - none at the pins in function
    * - Signal layers (tool row)
-     - the routing check flags the 49 signal ports on TopMetal2 at their bond pads, where the kit's bond pad meets its pad cell. No routed signal wire lies above Metal5 (signoff-1 and signoff-2)
+     - the routing check flags the 49 signal ports on TopMetal2 at their bond pads; no signal wire lies above Metal5 (scripts/signoff/top_layer.py, signoff-4)
      - none, the flag lies on the bond-pad stack
    * - Half-aperture power
-     - 0.625 of full load against 0.60 (standard cells 57.60, 36.00 and 3.34 mW for full load, half aperture and idle, scripts/signoff/power_ratios.py on signoff-2). Idle passes at 0.058. The clock tree above the pair gates runs whatever the aperture, and the change that would gate it higher has not been made
+     - 0.626 of full load against 0.60 (standard cells 57.92, 36.24 and 3.35 mW at full load, half aperture and idle, signoff-4). Idle passes at 0.058. The shared logic's clock runs whatever the aperture (runs/power-1.rst)
      - half-aperture power is about 4% above the target
    * - Instance count
-     - 46,030 logic cells at LANES = 4 (signoff-2) against the plan's estimate of about 32,000, mostly in the phase estimator and the demodulators
+     - 46,030 logic cells at LANES = 4 against the plan's estimate of about 32,000, mostly in the phase estimator and the demodulators
      - none at the pins
-   * - ECO changes not made
-     - set_dont_touch on the scan-input delay cells before repair, and a repair of the routed nets with the sign-off extraction after routing (signoff-2)
-     - the shift hold and the slew and capacitance misses stay until they are made
 
 The following were not checked, or were checked only in part:
 

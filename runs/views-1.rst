@@ -71,3 +71,8 @@ Not done
 --------
 
 ``make views`` was not run through its eco-gds prerequisite (above). The layout's outline was not compared with the die, because magic's box of the top cell read 5 5 2545 2560 in units that were not resolved, so views_gds compares cells only. The netlist with supply pins was not simulated, since the kit's cell models have no supply pins; it is compared with the plain netlist in Yosys instead. A top-level use of the timing models with out_clk created at the model's pin was not tried. No view was checked in another tool's own integration flow.
+
+Release database
+----------------
+
+``make views`` ran whole in the clean clone of signoff-4 (7079a2e), with ``eco-gds`` kept by its digest, and built and read back every view of the release database: views_lef, views_liberty (largest difference 0.1 ps against flat timing), views_netlist, views_spef, views_sdc (0 unmatched objects in func, shift and mbist, each written back unchanged) and views_gds all passed.
