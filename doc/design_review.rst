@@ -125,3 +125,43 @@ A second set of cases was worked through the frame marking, the gate timing, the
      - low
      - The core_clk chains are balanced and limited to 1,100 flops. Shift time grows from about 30 us to 55 us per pattern at 20 MHz, which the test program can afford. More chains would need more scan ports than the inherited pinout gives.
      - scan_chains.rpt of the flow (1,042 and 1,043 flops), scripts/signoff/scan_shift.py on the routed database, scripts/check_floorplan.py
+
+Local clock gates in the estimator and the stream engine
+--------------------------------------------------------
+
+The half-aperture power ratio read 0.626 against 0.60 (runs/power-1.rst), and part of the excess was the comb clock, whose root gate clocked 411 flip-flops directly through the whole B gate. The change puts the estimator's CORDIC and result registers, its four sum registers with their carries, and the stream engine's registers behind three local gates (runs/power-2.rst). The change was reviewed from the requirements and the change alone. Each case below was worked cycle by cycle and then run in a side-by-side simulation of the old and the new modules on the same random stimulus, comparing every output and every moved register each cycle, with scan_en raised on random cycles. The comparison was seen to fail when the carry term, the P_NORM term, est_start or frame_done was left out of an enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R20
+     - A stream_start while a stream runs, with line reads granted and rotations in the multiplier. The restart clears the counters, the old stream's late returns count into the new one, its values_left reaches zero with its own reads outstanding, and the gate closed with fetching high. rot_out_valid then arrived with the gate shut, and sum_valid stayed high where the ungated design cleared it.
+     - low
+     - The stream gate's enable covers every write condition rather than legal sequences only: it is also open while fetching, fetch_rest, a read request, a return, odd_hold, odd_wait, rot_valid, rot_out_valid or sum_valid is high. Each of these is low between streams, so the saving is unchanged. The side-by-side simulation with 14 to 18 restarts in 2,000,000 cycles showed no difference.
+     - the side-by-side simulation (not committed); bench and mutants of power-2
+   * - R21
+     - The CORDIC enable read state[2], which holds only while P_PRE to P_FLIP are encoded 4 to 7.
+     - low
+     - The enable is written as state at or above P_NORM.
+     - bench of power-2
+   * - R22
+     - A carry set by the last cross product. The state stays in P_DRAIN for the next cycle, in which carry_i opens the gate and the carry reaches the high half, and P_NORM follows with no carry left.
+     - none
+     - No change. The bench has no estimate whose last cross product carries out of bit 21, so a mutant that drops the carry term could survive.
+     - side-by-side simulation, 7,700 to 19,800 cycles with a carry pending and no cross product
+   * - R23
+     - The reset term in the enables. rst_dp_n is released synchronously on core_clk, so the path to the gate enable is an ordinary timed path. An assertion at a rising edge can give one short pulse, while every flop behind the gate is being cleared. In test_mode rst_dp_n is held high and the term is constant.
+     - none
+     - No change. The term matters at power-up only, since the sequencer closes the comb root during a datapath reset.
+     - sign-off timing of the rebuilt database (recovery and setup at the gate enables)
+   * - R24
+     - Scan shift of the moved flops, and est_abort or est_start arriving in each state.
+     - none
+     - scan_en reaches SCE of each new gate, and the comb root is open in shift mode. The CORDIC and result registers are written only under the same est_abort and est_start guard as before.
+     - scan_shift.py on the rebuilt database; side-by-side simulation with 3,100 to 7,800 starts and 190 to 520 aborts

@@ -158,4 +158,4 @@ Ports: clk, test_mode, ce, we, addr, wdata, rdata, and the MBIST bus. ce, we, ad
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit af60376; no file under rtl/ has changed since. From the freeze on, an RTL change needs a reason taken from a report (the flow's, the sign-off command's or the project's own scripts), a design review finding or a failing test, and its commit message names that reason. At the freeze the sign-off command's bench, coverage and mutant checks of af60376 passed: every bench run passes, coverage is 98.7% of lines and 97.2% of branches, and 86.7% and 75% of mutants are killed. The timing misses that the RTL's structure leaves (the phase estimator's select reads words held in all four streets of the SRAM column) stand in the sign-off pending list; they are not yet a reason for an RTL change, since the layout has not been exhausted.
+The RTL was frozen at commit af60376. From the freeze on, an RTL change needs a reason taken from a report (the flow's, the sign-off command's or the project's own scripts), a design review finding or a failing test, and its commit message names that reason. At the freeze the sign-off command's bench, coverage and mutant checks of af60376 passed: every bench run passes, coverage is 98.7% of lines and 97.2% of branches, and 86.7% and 75% of mutants are killed. The timing misses that the RTL's structure leaves (the phase estimator's select reads words held in all four streets of the SRAM column) stand in the sign-off pending list; they are not yet a reason for an RTL change, since the layout has not been exhausted. One change has been made since the freeze, for the half-aperture power ratio of 0.626 against 0.60 (runs/power-1.rst): the phase estimator's CORDIC and result registers, its sum registers and the stream engine's registers sit behind three local gates below u_cg_comb (runs/power-2.rst, design review R20 to R24). With it every bench run passes, coverage is 98.7% of lines and 96.9% of branches, and 86.7% and 80% of mutants are killed.

@@ -236,7 +236,23 @@ module phase_estimator (
 
   assign norm_done = fit_23 && !fit_22;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sums change only on a cross product, a held carry, a clear or a
+  // normalising shift. In any other cycle the adder feeds them back unchanged.
+  // Like the root gates, the local gates below also open while rst_n is low,
+  // so that a reset held from power-up reaches their flops in simulation.
+  logic sum_load;
+  logic sum_clk;
+
+  assign sum_load = !rst_n || est_start || (state == P_NORM) || (mul_cross && collecting) || carry_i || carry_q;
+
+  clock_gate u_cg_sum (
+    .clk     (clk),
+    .en      (sum_load),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_i_low <= 22'd0;
       sum_i_high <= 22'd0;
@@ -320,20 +336,12 @@ module phase_estimator (
   assign pre_x = 25'(signed'({sum_i_high[0], sum_i_low}));
   assign pre_y = 25'(signed'({sum_q_high[0], sum_q_low}));
 
+  // estimate control
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= P_IDLE;
-      x <= 25'sd0;
-      y <= 25'sd0;
-      z <= 16'd0;
-      turn <= 14'd0;
-      step <= 14'd1;
-      flip <= 1'b0;
-      vectoring <= 1'b0;
       est_done <= 1'b0;
-      rc <= 16'd16384;
-      rs <= 16'd0;
-      phase <= 16'd0;
     end else begin
       est_done <= 1'b0;
       if (est_abort) begin
@@ -354,9 +362,6 @@ module phase_estimator (
           end
           P_NORM: begin
             if (norm_zero) begin
-              rc <= 16'd16384;
-              rs <= 16'd0;
-              phase <= 16'd0;
               est_done <= 1'b1;
               state <= P_IDLE;
             end else if (norm_done) begin
@@ -364,41 +369,19 @@ module phase_estimator (
             end
           end
           P_PRE: begin
-            flip <= pre_x < 0;
-            x <= (pre_x < 0) ? -pre_x : pre_x;
-            y <= (pre_x < 0) ? -pre_y : pre_y;
-            z <= (pre_x < 0) ? 16'd32768 : 16'd0;
-            step <= 14'd1;
-            vectoring <= 1'b1;
             state <= P_VEC;
           end
           P_VEC: begin
-            z <= vec_up ? z + angle : z - angle;
-            turn <= {vec_up, turn[13:1]};
-            step <= {step[12:0], step[13]};
             if (step[13]) begin
-              x <= ROT_START;
-              y <= 25'sd0;
-              vectoring <= 1'b0;
               state <= P_ROT;
-            end else begin
-              x <= x_next;
-              y <= y_next;
             end
           end
           P_ROT: begin
-            x <= x_next;
-            y <= y_next;
-            turn <= {1'b0, turn[13:1]};
-            step <= {step[12:0], step[13]};
             if (step[13]) begin
               state <= P_FLIP;
             end
           end
           P_FLIP: begin
-            rc <= flip ? 16'(-x) : x[15:0];
-            rs <= flip ? 16'(-y) : y[15:0];
-            phase <= z;
             est_done <= 1'b1;
             state <= P_IDLE;
           end
@@ -406,6 +389,69 @@ module phase_estimator (
             state <= P_IDLE;
           end
         endcase
+      end
+    end
+  end
+
+  // cordic and result registers, written only from P_NORM to P_FLIP
+
+  logic cordic_on;
+  logic cordic_clk;
+
+  assign cordic_on = !rst_n || (state >= P_NORM);
+
+  clock_gate u_cg_cordic (
+    .clk     (clk),
+    .en      (cordic_on),
+    .scan_en (scan_en),
+    .gclk    (cordic_clk)
+  );
+
+  always_ff @(posedge cordic_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x <= 25'sd0;
+      y <= 25'sd0;
+      z <= 16'd0;
+      turn <= 14'd0;
+      step <= 14'd1;
+      flip <= 1'b0;
+      vectoring <= 1'b0;
+      rc <= 16'd16384;
+      rs <= 16'd0;
+      phase <= 16'd0;
+    end else if (!est_abort && !est_start) begin
+      if ((state == P_NORM) && norm_zero) begin
+        rc <= 16'd16384;
+        rs <= 16'd0;
+        phase <= 16'd0;
+      end else if (state == P_PRE) begin
+        flip <= pre_x < 0;
+        x <= (pre_x < 0) ? -pre_x : pre_x;
+        y <= (pre_x < 0) ? -pre_y : pre_y;
+        z <= (pre_x < 0) ? 16'd32768 : 16'd0;
+        step <= 14'd1;
+        vectoring <= 1'b1;
+      end else if (state == P_VEC) begin
+        z <= vec_up ? z + angle : z - angle;
+        turn <= {vec_up, turn[13:1]};
+        step <= {step[12:0], step[13]};
+        if (step[13]) begin
+          x <= ROT_START;
+          y <= 25'sd0;
+          vectoring <= 1'b0;
+        end else begin
+          x <= x_next;
+          y <= y_next;
+        end
+      end else if (state == P_ROT) begin
+        x <= x_next;
+        y <= y_next;
+        turn <= {1'b0, turn[13:1]};
+        step <= {step[12:0], step[13]};
+      end else if (state == P_FLIP) begin
+        rc <= flip ? 16'(-x) : x[15:0];
+        rs <= flip ? 16'(-y) : y[15:0];
+        phase <= z;
       end
     end
   end

@@ -63,6 +63,17 @@ module stream_engine (
     step_slot = (slot == DEPTH - 3'd1) ? 3'd0 : slot + 3'd1;
   endfunction
 
+  // stream clock, enabled at the end of the module
+  logic stream_on;
+  logic stream_clk;
+
+  clock_gate u_cg_stream (
+    .clk     (clk),
+    .en      (stream_on),
+    .scan_en (scan_en),
+    .gclk    (stream_clk)
+  );
+
   // line reads, A then B of each band in turn. a band takes at least four
   // cycles, so that both its elements reach the multiplier (one request
   // every other cycle) before the next band's B word returns.
@@ -85,7 +96,7 @@ module stream_engine (
   assign fetch_begin = fetching && (lb_rd_req == 4'd0) && !fetch_rest && ({1'b0, reserved} + {2'b00, fetch_count} <= {1'b0, DEPTH});
   assign taken = |(lb_rd_req & lb_rd_gnt);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       elem_en <= 8'd0;
       stream_bands <= 4'd0;
@@ -129,7 +140,7 @@ module stream_engine (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= 3'd0;
     end else if (stream_start) begin
@@ -159,7 +170,7 @@ module stream_engine (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       return_b <= 1'b0;
     end else if (stream_start) begin
@@ -224,7 +235,7 @@ module stream_engine (
 
   logic odd_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       odd_hold <= 1'b0;
       odd_wait <= 1'b0;
@@ -262,7 +273,7 @@ module stream_engine (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       rot_valid <= 1'b0;
     end else begin
@@ -313,7 +324,7 @@ module stream_engine (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
@@ -371,7 +382,7 @@ module stream_engine (
     assign slot[s] = value;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_in <= 3'd0;
       slot_done <= 3'd0;
@@ -421,7 +432,7 @@ module stream_engine (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       bits <= 44'd0;
       nibbles <= 4'd0;
@@ -477,5 +488,13 @@ module stream_engine (
       end
     end
   end
+
+  // Everything on stream_clk is idle between streams. The gate stays open
+  // while any read, rotation or sum is in flight, so that a stream restarted
+  // mid-way still sees its late returns, and frame_done keeps the clock one
+  // more cycle to clear itself and stream_bands. It also opens while rst_n is
+  // low, so that a reset held from power-up reaches these flops in simulation.
+  assign stream_on = !rst_n || stream_start || streaming || frame_done || fetching || (lb_rd_req != 4'd0) ||
+                     fetch_rest || returned || odd_hold || odd_wait || rot_valid || rot_out_valid || sum_valid;
 
 endmodule

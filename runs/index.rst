@@ -23,4 +23,4 @@ signoff-4    7079a2e  4      sign-off      +0.025   0        -0.051 0          0
 
 route-3 gives the estimate from global routes after flow/grt_repair.tcl, with hold at the fast corner before the ECO.
 
-Records that are not flow runs: :doc:`views-1` (hand-off views and their read-back), :doc:`power-1` (full-load power and IR window, IR map, power ratios by block and clock subtree) and :doc:`mbist-1` (MBIST on the final netlist with an injected fault). :doc:`release-1.0` records the release run of 1.0.
+Records that are not flow runs: :doc:`views-1` (hand-off views and their read-back), :doc:`power-1` (full-load power and IR window, IR map, power ratios by block and clock subtree), :doc:`power-2` (local clock gates in the estimator and the stream engine, the one RTL change after freeze) and :doc:`mbist-1` (MBIST on the final netlist with an injected fault). :doc:`release-1.0` records the release run of 1.0.
