@@ -19,6 +19,8 @@ SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(ADDITIONAL_TYP_LIBS)
 LEFS = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
 	$(ADDITIONAL_LEFS)
 STAGE = $(PYTHON) scripts/stage.py --dir $(WORK)/stages/$(VARIANT)
@@ -126,10 +128,14 @@ gds: final
 		$(KIT_KLAYOUT) -r flow/fill.py -rd input=$(RESULTS)/6_kitfill.gds -rd output=$(CHIP_GDS)'
 
 # ECO on the routed database: the sign-off command's extraction of it at each corner, delay cells on the output bus
-# (fast corner) and on the scan inputs (slow corner, shift mode), then setup and hold repair at both corners
+# (fast corner) and on the scan inputs (slow corner, shift mode), then setup and hold repair at the three corners.
+# A second round repairs the first's routed database from its own extraction.
 ECO_PARASITICS = $(WORK)/eco_parasitics/$(VARIANT)
+ECO_FIRST = $(WORK)/results/ihp-sg13g2/lomond_pcp/$(VARIANT)_eco1
+ECO_SETTINGS = SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 eco: final
-	mkdir -p $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_FIRST)
 	$(STAGE) eco --after final --output $(ECO_RESULTS)/6_1_fill.odb \
 		--files flow/eco_outputs.tcl flow/eco_scan.tcl flow/eco.tcl flow/eco_clocks.tcl flow/route_layers.tcl flow/set_rc.tcl -- \
 		sh -c 'signoff run signoff/lomond_pcp.toml --only parasitics -D eco=$(VARIANT) --out $(ECO_PARASITICS) \
@@ -138,12 +144,21 @@ eco: final
 			OUTPUT=$(ECO_RESULTS)/6_0_outputs.odb $(OPENROAD) flow/eco_outputs.tcl > $(LOGS)/6_eco_outputs.log 2>&1 && \
 		DATABASE=$(ECO_RESULTS)/6_0_outputs.odb SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef SLOW_LIBS="$(SLOW_LIBS)" \
 			OUTPUT=$(ECO_RESULTS)/6_0_scan_plan.txt $(OPENROAD) flow/eco_scan.tcl > $(LOGS)/6_eco_scan.log 2>&1 && \
-		DATABASE=$(ECO_RESULTS)/6_0_outputs.odb SCAN_PLAN=$(ECO_RESULTS)/6_0_scan_plan.txt SLOW_SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
-			FAST_SPEF=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-			PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
-			OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 && \
+		ECO_ROUND=1 DATABASE=$(ECO_RESULTS)/6_0_outputs.odb SCAN_PLAN=$(ECO_RESULTS)/6_0_scan_plan.txt \
+			SLOW_SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef TYP_SPEF=$(ECO_PARASITICS)/parasitics/typ_1p20V_25C.spef \
+			FAST_SPEF=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) \
+			OUTPUT=$(ECO_FIRST)/6_final.odb $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 && \
+		signoff run signoff/lomond_pcp.toml --only parasitics -D eco=$(VARIANT)_eco1 --out $(ECO_PARASITICS)_eco1 \
+			> $(LOGS)/6_eco2_parasitics.log 2>&1 && \
+		: > $(ECO_FIRST)/no_scan_plan.txt && \
+		ECO_ROUND=2 DATABASE=$(ECO_FIRST)/6_final.odb SCAN_PLAN=$(ECO_FIRST)/no_scan_plan.txt \
+			SLOW_SPEF=$(ECO_PARASITICS)_eco1/parasitics/slow_1p08V_125C.spef \
+			TYP_SPEF=$(ECO_PARASITICS)_eco1/parasitics/typ_1p20V_25C.spef \
+			FAST_SPEF=$(ECO_PARASITICS)_eco1/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) \
+			OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco2.log 2>&1 && \
 		cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc' || { tail -20 $(LOGS)/6_eco*.log; exit 1; }
-	grep -h "^Output\|^Scan\|^ECO\|^worst" $(LOGS)/6_eco_outputs.log $(LOGS)/6_eco_scan.log $(LOGS)/6_eco.log
+	grep -h "^Output\|^Scan\|^ECO\|^Clocks\|^worst" $(LOGS)/6_eco_outputs.log $(LOGS)/6_eco_scan.log $(LOGS)/6_eco.log \
+		$(LOGS)/6_eco2.log
 
 eco-gds: eco
 	$(STAGE) eco-gds --after eco --output $(ECO_RESULTS)/6_chip.gds --files flow/fill.py -- sh -c '$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \

@@ -1,11 +1,17 @@
-# openroad flow/eco.tcl with DATABASE, SCAN_PLAN, SLOW_SPEF, FAST_SPEF, SLOW_LIBS, FAST_LIBS, MIN_ROUTING_LAYER,
-# MAX_ROUTING_LAYER and OUTPUT set
+# openroad flow/eco.tcl with ECO_ROUND, DATABASE, SCAN_PLAN, SLOW_SPEF, TYP_SPEF, FAST_SPEF, SLOW_LIBS, TYP_LIBS,
+# FAST_LIBS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER and OUTPUT set
+# The ECO runs in two rounds, the second on the first's routed database with its own extraction, and only the first
+# places the scan-input delay cells (its SCAN_PLAN is empty in the second).
 # Setup and hold are repaired on the routed database with the sign-off command's extraction at each corner, and only
 # the nets that changed are routed again. The flow's own extraction reads the cuts at the technology LEF's
 # resistance and sign-off's at 20 ohm, and on route-2 their worst setup slacks differed by 0.8 ns.
-define_corners slow fast
+# hold at the typical corner is not bounded by the other two (signoff-4 read -0.030 ns there)
+define_corners slow typ fast
 foreach library $::env(SLOW_LIBS) {
   read_liberty -corner slow $library
+}
+foreach library $::env(TYP_LIBS) {
+  read_liberty -corner typ $library
 }
 foreach library $::env(FAST_LIBS) {
   read_liberty -corner fast $library
@@ -17,6 +23,7 @@ set_propagated_clock [all_clocks]
 set_false_path -hold -to [get_ports {out_data[*] out_frame out_valid}]
 source flow/set_rc.tcl
 read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner typ $::env(TYP_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -37,6 +44,7 @@ set dbu [$block getDbUnitsPerMicron]
 set scan_cells 0
 set file [open $::env(SCAN_PLAN)]
 foreach line [split [string trim [read $file]] \n] {
+  if {[string trim $line] eq ""} continue
   lassign $line name count
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {[llength $pin] != 1} {
@@ -68,7 +76,104 @@ source flow/eco_clocks.tcl
 # them: with 0.02 ns and 0.05 ns, and none on slew and capacitance, sign-off read -0.118 ns of setup, -0.030 ns of
 # hold, 123 slew and 99 capacitance pins on route-2 after this ECO (ead4425).
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# drivers over the limits by the extraction
+# The repair sizes a driver by its own estimate of the wire, which does not see a route round an SRAM, so a net that
+# the extraction finds over the slew or capacitance limit gets a driver stronger by one and a half times its excess
+# (u_core.u_ref.u_mem.u_sram/A_ADDR[4] read 1.68 ns against 0.60 on a buf_1 before the ECO of signoff-4).
+proc upsize_drivers {held} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set excess [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name limit value]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    set ratio [expr {$value / $limit}]
+    if {![dict exists $excess $cell] || [dict get $excess $cell] < $ratio} {
+      dict set excess $cell $ratio
+    }
+  }
+  set resized 0
+  dict for {cell ratio} $excess {
+    if {[lsearch -exact $held $cell] >= 0} continue
+    set master [get_property [get_cells [string map {[ \\[ ] \\]} $cell]] ref_name]
+    if {![regexp {^(sg13g2_\w+_)(\d+)$} $master -> stem size] || [string match sg13g2_IOPad* $master]} continue
+    set wanted [expr {$size * $ratio * 1.5}]
+    set chosen ""
+    foreach bigger {2 4 8 16} {
+      if {$bigger > $size && [llength [get_lib_cells -quiet */$stem$bigger]]} {
+        set chosen $stem$bigger
+        if {$bigger >= $wanted} break
+      }
+    }
+    if {$chosen ne ""} {
+      replace_cell [get_cells [string map {[ \\[ ] \\]} $cell]] $chosen
+      puts "ECO: $cell $master to $chosen, [format %.2f $ratio] times the limit"
+      incr resized
+    }
+  }
+  return $resized
+}
+puts "ECO: [upsize_drivers [lmap cell $held {get_full_name $cell}]] drivers upsized by the extraction"
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
+
+# hold cells at their loads
+# The repair puts a hold cell halfway between driver and loads, which on a net between two streets is the far side of
+# an SRAM strip, so the weak delay cell drove the wire round the column's end (571 fF on hold20917 in signoff-4, and
+# 100 slew and capacitance misses against 4 before the ECO). Standing at its loads, it leaves the long wire to the
+# net's own driver, as routed before the ECO. Hold is repaired again on the moved cells' delays, and setup last,
+# since a driver that takes the long wire back can miss it (-3.26 ns on a trial that moved them after its last setup
+# repair).
+proc place_hold_cells {before} {
+  set moved 0
+  set cells [dict create]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} continue
+      set xs {}
+      set ys {}
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[llength $xs] == 0} continue
+      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+      set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      if {[list $x $y] ne [$inst getLocation]} {
+        $inst setLocation $x $y
+        dict set cells [$inst getName] 1
+        incr moved
+      }
+    }
+  }
+  # a move made in the database reaches neither the wire estimate nor the delays by itself
+  foreach cell [dict keys $cells] {
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins $cell/A]]
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins $cell/X]]
+  }
+  sta::delays_invalid
+  return $moved
+}
+for {set round 0} {$round < 3} {incr round} {
+  repair_timing -hold -hold_margin 0.10 -verbose
+  puts "ECO: [place_hold_cells $before] hold cell moves"
+  report_worst_slack -min -digits 3
+}
 repair_timing -setup -hold -setup_margin 0.15 -hold_margin 0.10 -repair_tns 100 -verbose
+puts "ECO: [place_hold_cells $before] hold cell moves"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # Hold buffers that the repair put on long nets drove up to 571 fF in signoff-3, so slew and capacitance are repaired
 # once more. global_connect passes over cells that are held, which left the delay cells without supplies.
 repair_design -slew_margin 20 -cap_margin 20 -verbose

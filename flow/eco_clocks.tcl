@@ -16,7 +16,7 @@ foreach driver [get_pins clkbuf*/X] {
     set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
     set group 0
     for {set first 0} {$first < [llength $loads]} {incr first 8} {
-      set name clocksplit_${split}_$group
+      set name clocksplit_$::env(ECO_ROUND)_${split}_$group
       insert_buffer -buffer_cell $master -net [get_full_name $net] -location $location \
         -load_pins [lmap pin [lrange $loads $first [expr {$first + 7}]] {get_full_name $pin}] \
         -buffer_name $name -net_name ${name}_net
@@ -26,3 +26,69 @@ foreach driver [get_pins clkbuf*/X] {
   }
 }
 puts "Clocks: $split buffers split to 8 sinks"
+
+# slow clock pins
+# A leaf net whose sinks lie in two streets runs round the SRAM column's end, and the far sinks saw clock-pin slews
+# of up to 203 ps at the typical corner in signoff-4 against 150 (u_core.u_stream.stream_bands[3] and
+# u_core.u_phase.g_band[1].held_b[25], 250 ps at the slow corner). The registers on a leaf whose slew exceeds 150 ps at
+# the slow corner, about 120 ps at the typical one, get a buffer of the leaf's kind at their median position, one for
+# each street. Clock gates are left alone, since a buffer there delays a whole subtree (a trial that buffered
+# u_core.u_cg_mbist and u_core.u_phase.g_band[0].u_cg_band broke removal and hold on 145 endpoints).
+set strips {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend strips [$inst getBBox]
+  }
+}
+set column_x0 [tcl::mathfunc::min {*}[lmap box $strips {$box xMin}]]
+set column_x1 [tcl::mathfunc::max {*}[lmap box $strips {$box xMax}]]
+proc street {x y} {
+  if {$x < $::column_x0} {
+    return west
+  }
+  if {$x > $::column_x1} {
+    return east
+  }
+  set below 0
+  foreach box $::strips {
+    if {[$box yMax] <= $y} {
+      incr below
+    }
+  }
+  return column_$below
+}
+set far 0
+foreach driver [get_pins -quiet {clkbuf*/X clocksplit*/X}] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  lassign [[$inst findITerm X] getAvgXY] ok x0 y0
+  set home [street $x0 $y0]
+  set groups [dict create]
+  set leaf 1
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set sink [$iterm getInst]
+    if {[string match clkbuf_* [$sink getName]] || [string match clocksplit_* [$sink getName]]} {
+      set leaf 0
+      break
+    }
+    if {![string match sg13g2_sdf* [[$sink getMaster] getName]] || [get_property $pin slew_max] <= 0.15} continue
+    lassign [$iterm getAvgXY] ok x y
+    set where [street $x $y]
+    dict lappend groups $where [list [get_full_name $pin] $x $y]
+  }
+  if {!$leaf} continue
+  set master [[$inst getMaster] getName]
+  dict for {where members} $groups {
+    set x [lindex [lsort -integer [lmap member $members {lindex $member 1}]] [expr {[llength $members] / 2}]]
+    set y [lindex [lsort -integer [lmap member $members {lindex $member 2}]] [expr {[llength $members] / 2}]]
+    set name clockfar_$::env(ECO_ROUND)_$far
+    insert_buffer -buffer_cell $master -net [get_full_name [get_nets -of_objects $driver]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -load_pins [lmap member $members {lindex $member 0}] -buffer_name $name -net_name ${name}_net
+    puts "Clocks: $name for [llength $members] sinks of [get_full_name $driver] in $where"
+    incr far
+  }
+}
+puts "Clocks: $far buffers for slow clock pins"

@@ -18,14 +18,15 @@ proc ::scan_pad_net {block port pin} {
 
 # clock domains and edges
 # The clock nets are followed from each clock pad through inverters, buffers, clock gates and muxes. An odd number
-# of inverters makes a falling-edge flop.
+# of inverters makes a falling-edge flop. The clock gates passed on the way are counted for the chains' last flops.
 set domain [dict create]
+set gates [dict create]
 foreach clock {core_clk adc_clk ring_clk} {
-  set pending [list [list [scan_pad_net $block $clock p2c] 0]]
+  set pending [list [list [scan_pad_net $block $clock p2c] 0 0]]
   set seen {}
   while {[llength $pending]} {
     set pending [lassign $pending item]
-    lassign $item net inverted
+    lassign $item net inverted depth
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
@@ -35,13 +36,15 @@ foreach clock {core_clk adc_clk ring_clk} {
       set pin [[$iterm getMTerm] getName]
       if {[string match sg13g2_sdf* $master] && $pin eq "CLK"} {
         dict set domain $inst [list $clock [expr {$inverted ? "fall" : "rise"}]]
+        dict set gates $inst $depth
         continue
       }
       if {[regexp {^sg13g2_(buf|inv|s?lgcp|mux2)_} $master] && $pin ni {GATE SCE S}} {
         set flip [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]
+        set next [expr {[string match *lgcp* $master] ? $depth + 1 : $depth}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [list [$output getNet] $flip]
+            lappend pending [list [$output getNet] $flip $next]
           }
         }
       }
@@ -150,6 +153,26 @@ foreach unit $core_units {
   }
 }
 lappend chains [list core_clk $run]
+
+# chain ends
+# In shift mode the last flop of a core_clk chain drives its out_data pad, and a port register must be clocked
+# within 1.5 ns of the others' mean. The heads all sit behind clock gates, so a chain that would end on a flop of
+# the ungated trunk (u_regs.phase_value[10], 1.57 ns early in signoff-4) ends instead on the nearest unit before it,
+# along the curve, that sits behind as many gates as its head.
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set units [lindex $chains $index 1]
+  set depth [dict get $gates [lindex $units 0 0]]
+  if {[dict get $gates [lindex $units end end]] == $depth} continue
+  for {set position [expr {[llength $units] - 2}]} {$position > 0} {incr position -1} {
+    if {[dict get $gates [lindex $units $position end]] == $depth} break
+  }
+  if {$position == 0} {
+    utl::error FLW 704 "core chain $index has no flop behind $depth clock gates to end on"
+  }
+  set tail [lindex $units $position]
+  set units [linsert [lreplace $units $position $position] end $tail]
+  lset chains $index 1 $units
+}
 set adc_units {}
 foreach edge {fall rise} {
   if {[dict exists $groups adc_clk/$edge]} {
