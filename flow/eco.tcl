@@ -72,15 +72,11 @@ set held [get_cells -quiet {scan_hold_* out_*_hold_*}]
 set_dont_touch $held
 puts "ECO: [llength $held] delay cells held from repair"
 source flow/eco_clocks.tcl
-# The margins cover the difference between the repair's estimate of the rerouted nets and sign-off's extraction of
-# them: with 0.02 ns and 0.05 ns, and none on slew and capacitance, sign-off read -0.118 ns of setup, -0.030 ns of
-# hold, 123 slew and 99 capacitance pins on route-2 after this ECO (ead4425).
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-
 # drivers over the limits by the extraction
 # The repair sizes a driver by its own estimate of the wire, which does not see a route round an SRAM, so a net that
 # the extraction finds over the slew or capacitance limit gets a driver stronger by one and a half times its excess
-# (u_core.u_ref.u_mem.u_sram/A_ADDR[4] read 1.68 ns against 0.60 on a buf_1 before the ECO of signoff-4).
+# (u_core.u_ref.u_mem.u_sram/A_ADDR[4] read 1.68 ns against 0.60 on a buf_1 before the ECO of signoff-4). This runs
+# ahead of the repair, which would otherwise resize the driver by its estimate and hide the miss.
 proc upsize_drivers {held} {
   with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -violators
@@ -120,6 +116,10 @@ proc upsize_drivers {held} {
   return $resized
 }
 puts "ECO: [upsize_drivers [lmap cell $held {get_full_name $cell}]] drivers upsized by the extraction"
+# The margins cover the difference between the repair's estimate of the rerouted nets and sign-off's extraction of
+# them: with 0.02 ns and 0.05 ns, and none on slew and capacitance, sign-off read -0.118 ns of setup, -0.030 ns of
+# hold, 123 slew and 99 capacitance pins on route-2 after this ECO (ead4425).
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
 
 # hold cells at their loads
