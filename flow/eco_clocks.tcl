@@ -28,12 +28,14 @@ foreach driver [get_pins clkbuf*/X] {
 puts "Clocks: $split buffers split to 8 sinks"
 
 # slow clock pins
-# A leaf net whose sinks lie in two streets runs round the SRAM column's end, and the far sinks saw clock-pin slews
+# A clock net whose sinks lie in two streets runs round the SRAM column's end, and the far sinks saw clock-pin slews
 # of up to 203 ps at the typical corner in signoff-4 against 150 (u_core.u_stream.stream_bands[3] and
-# u_core.u_phase.g_band[1].held_b[25], 250 ps at the slow corner). The registers on a leaf whose slew exceeds 150 ps at
-# the slow corner, about 120 ps at the typical one, get a buffer of the leaf's kind at their median position, one for
-# each street. Clock gates are left alone, since a buffer there delays a whole subtree (a trial that buffered
-# u_core.u_cg_mbist and u_core.u_phase.g_band[0].u_cg_band broke removal and hold on 145 endpoints).
+# u_core.u_phase.g_band[1].held_b[25], 250 ps at the slow corner). Registers whose clock-pin slew exceeds 150 ps at
+# the slow corner, about 120 ps at the typical one, get a buffer of their driver's kind at their median position, one
+# for each driver and street. stream_bands[3] hangs on a net of the tree's upper level beside three leaf buffers, so
+# every driver counts, not only the leaves. Clock gates are left alone, since a buffer there delays a whole subtree
+# (a trial that buffered u_core.u_cg_mbist and u_core.u_phase.g_band[0].u_cg_band broke removal and hold on 145
+# endpoints).
 set strips {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -58,37 +60,27 @@ proc street {x y} {
   return column_$below
 }
 set far 0
-foreach driver [get_pins -quiet {clkbuf*/X clocksplit*/X}] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} continue
-  lassign [[$inst findITerm X] getAvgXY] ok x0 y0
-  set home [street $x0 $y0]
-  set groups [dict create]
-  set leaf 1
-  foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set sink [$iterm getInst]
-    if {[string match clkbuf_* [$sink getName]] || [string match clocksplit_* [$sink getName]]} {
-      set leaf 0
-      break
-    }
-    if {![string match sg13g2_sdf* [[$sink getMaster] getName]] || [get_property $pin slew_max] <= 0.15} continue
-    lassign [$iterm getAvgXY] ok x y
-    set where [street $x $y]
-    dict lappend groups $where [list [get_full_name $pin] $x $y]
+set groups [dict create]
+foreach pin [get_pins -quiet -hierarchical */CLK] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] || [get_property $pin slew_max] <= 0.15} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  lassign [$iterm getAvgXY] ok x y
+  dict lappend groups [list [get_full_name $driver] [street $x $y]] [list [get_full_name $pin] $x $y]
+}
+dict for {key members} $groups {
+  lassign $key driver where
+  set master [get_property [get_cells -of_objects [get_pins [string map {[ \\[ ] \\]} $driver]]] ref_name]
+  if {![string match sg13g2_buf_* $master]} {
+    set master sg13g2_buf_16
   }
-  if {!$leaf} continue
-  set master [[$inst getMaster] getName]
-  dict for {where members} $groups {
-    set x [lindex [lsort -integer [lmap member $members {lindex $member 1}]] [expr {[llength $members] / 2}]]
-    set y [lindex [lsort -integer [lmap member $members {lindex $member 2}]] [expr {[llength $members] / 2}]]
-    set name clockfar_$::env(ECO_ROUND)_$far
-    insert_buffer -buffer_cell $master -net [get_full_name [get_nets -of_objects $driver]] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -load_pins [lmap member $members {lindex $member 0}] -buffer_name $name -net_name ${name}_net
-    puts "Clocks: $name for [llength $members] sinks of [get_full_name $driver] in $where"
-    incr far
-  }
+  set x [lindex [lsort -integer [lmap member $members {lindex $member 1}]] [expr {[llength $members] / 2}]]
+  set y [lindex [lsort -integer [lmap member $members {lindex $member 2}]] [expr {[llength $members] / 2}]]
+  set name clockfar_$::env(ECO_ROUND)_$far
+  insert_buffer -buffer_cell $master -net [get_full_name [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $driver]]]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -load_pins [lmap member $members {lindex $member 0}] -buffer_name $name -net_name ${name}_net
+  puts "Clocks: $name for [llength $members] sinks of $driver in $where"
+  incr far
 }
 puts "Clocks: $far buffers for slow clock pins"
