@@ -23,9 +23,11 @@ stage = "layout"
 reason = "The synthesized netlist has no chains; they are stitched after global placement."
 
 # The core supplies enter at the five core pad pairs. Each point lies on the top-metal wire that joins the pad to
-# the core grid, next to the pad.
+# the core grid, next to the pad. The west and east VDD pads meet TopMetal2 stripes of the core grid, which follow
+# the core's origin, and the core's size follows the synthesized area (1,848.48 um since the estimator's local
+# gates, 1,844.64 um before), so those two points move with it.
 [power]
-sources.VDD = [["TopMetal2", 345.44, 792.28], ["TopMetal2", 1788.99, 304.44], ["TopMetal2", 2217.76, 1623.88],
+sources.VDD = [["TopMetal2", 345.44, 788.5], ["TopMetal2", 1788.99, 304.44], ["TopMetal2", 2217.76, 1620.1],
                ["TopMetal2", 1402.99, 2265.76], ["TopMetal2", 1981.99, 2265.76]]
 sources.VSS = [["TopMetal2", 310.5, 871.65], ["TopMetal2", 1815.65, 310.5], ["TopMetal2", 2259.5, 1658.65],
                ["TopMetal2", 1429.65, 2259.5], ["TopMetal2", 2008.65, 2259.5]]
@@ -124,9 +126,9 @@ reason = "The fire strobe is asynchronous and is sampled by a two-flop synchroni
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_fifo.read_bin[2]", "u_core.u_fifo.read_gray", "u_core.u_fifo.write_gray", "u_core.u_regs.coef_lock",
-        "u_core.u_regs.reg_ack", "u_core.u_ring.ring_req", "u_core.u_seq.capture_req"]
-reason = "Gray pointers of the frame FIFO (synthesis merged the top read pointer bit with its binary twin), the ring request and acknowledge, the coefficient lock and the capture gate enable, each a level into a two-flop synchronizer."
+from = ["u_core.u_fifo.read_bin[2]", "u_core.u_fifo.read_gray", "u_core.u_fifo.write_bin[2]", "u_core.u_fifo.write_gray",
+        "u_core.u_regs.coef_lock", "u_core.u_regs.reg_ack", "u_core.u_ring.ring_req", "u_core.u_seq.capture_req"]
+reason = "Gray pointers of the frame FIFO (the top bit of a Gray pointer equals that of its binary count, and synthesis may keep either register), the ring request and acknowledge, the coefficient lock and the capture gate enable, each a level into a two-flop synchronizer."
 
 [[crossing]]
 scheme = "reset"
