@@ -18,6 +18,7 @@ route-3      34b553d  4      global route  +0.186   0        -0.731 0          n
 signoff-3    34b553d  4      sign-off      -1.692   -12.06   -0.051 0          0     1,169,573     :doc:`signoff-3`
 signoff-4    7079a2e  4      sign-off      +0.025   0        -0.051 0          0     1,169,573     :doc:`signoff-4`
 signoff-5    d3d120d  4      sign-off      +0.025   0        -0.051 0          0     1,169,573     :doc:`signoff-5`
+signoff-6    d15d71c  4      sign-off      +0.167   0        +0.094 0          0     1,164,642     :doc:`signoff-6`
 ============ ======== ====== ============= ======== ======== ====== ========== ===== ============= ==============================
 
 "not" means that hold was not repaired or judged at that stage. The rows "route-2 ECO", "signoff-1" and "signoff-2" give the sign-off command's reading (slow corner, hold included), since the ECO stage has no report of its own after routing; the hold of signoff-1 and signoff-2 is the shift-mode scan-input hold at the slow corner, and their area is the sign-off command's cell and macro area; signoff-3 gives its shift-mode hold at the slow corner and the sign-off command's cell area. signoff-1 was built from a clean checkout and judged by one whole sign-off run; signoff-2 is the ECO of 41dff93 on the same routed database, judged by one whole sign-off run started by hand. DRC is the detailed router's count of violations; the kit's DRC deck on route-1 found only fill density markers, listed in its record.

@@ -4,39 +4,39 @@ Lomond-PCP is an eight-element coded-excitation pulse-compression processor for 
 
 <img src="doc/images/lomond_pcp_final.png" width="360" alt="final lomond_pcp">
 
-The picture shows the final chip of signoff-4 after its ECO, drawn by scripts/layout_image.py from the final DEF: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, the reference SRAM on the west floor, and the filled core. doc/images/lomond_pcp_placed.png shows the floor before the clock tree, with the standard cells visible.
+The picture shows the final chip of signoff-6 after its ECO, drawn by scripts/layout_image.py from the final DEF: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, the reference SRAM on the west floor, and the filled core. doc/images/lomond_pcp_placed.png shows the floor before the clock tree, with the standard cells visible.
 
-**Release 1.0 is 7079a2e. It is not signed off.** Its figures come from signoff-4, one `make signoff` from a clean checkout of 7079a2e (empty build folder, empty HOME), from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts (runs/signoff-4.rst, runs/release-1.0.rst). Its verdict is `SIGNOFF FAIL`: 24 checks pass, among them DRC (no marker), LVS, IR drop, antennas, the power grid, crossings, equivalence, gate-level simulation, power, the bench, coverage and mutants; `constrained` failed, and routing, slack, clocks and electrical are open and listed in `signoff/pending`. Setup is met in every mode and at every corner. What stays open is hold on three endpoints (at most 0.053 ns), clock-pin slew on 5 pins, one port register's skew in shift mode, slew and capacitance on 74 and 32 pins at the slow corner, the tool row on the bond-pad ports, and the half-aperture power ratio (0.626 against 0.60). The `constrained` failure came from a false path on the scan inputs in function; 3e8214d bounds those paths instead, and a partial sign-off run of the timing checks on signoff-4's database with that constraint passes `constrained`, `crossings`, `sdc` and `exceptions`. That commit has not had a whole clean run. RTL freeze stands at af60376.
+**The design is not signed off.** The latest whole run is signoff-6: one `make signoff` from a clean checkout (empty build folder, empty HOME) of 35f9100, from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts (runs/signoff-6.rst). The checkout was fast-forwarded to d15d71c, which changes only flow/eco.tcl, while the run was still routing and before its ECO stage read that file, so the figures are those of d15d71c. Its verdict was `SIGNOFF FAIL` with 23 checks passing. Setup, hold, clock-pin slew and port skew are met in every mode and at every corner, so `slack` and `clocks` failed only on their pending rows, which 1236a48's pending list no longer has. `crossings` failed on one FIFO pointer bit that synthesis now keeps under its binary name, and `ir` could not run because two VDD source points no longer lay on the core grid, whose origin moved with the core's size. That commit lists the bit and moves the points. A run of `lock, crossings, power, ir, slack, clocks, electrical, routing` on signoff-6's database with it passes all but `routing` (the tool row) and `electrical`. Every project script passes, the power ratio among them (0.590 against 0.60). What stays open is slew on 5 pins at the slow corner (1 at typical), all on the reference SRAM's BIST address pins, and the tool row on the bond-pad ports. Release 1.0 (7079a2e, runs/release-1.0.rst) is unchanged.
 
 ## Targets
 
-Figures from the sign-off command are marked "sign-off"; the others come from the project's own scripts in `scripts/signoff/`, run by `make signoff` on the same database. Every figure is from signoff-4 (7079a2e) unless another run is named.
+Figures from the sign-off command are marked "sign-off"; the others come from the project's own scripts in `scripts/signoff/`, run by `make signoff` on the same database. Every figure is from signoff-6 (d15d71c, runs/signoff-6.rst) unless another run is named; "partial" marks the run of the timing, crossing, power and IR checks on signoff-6's database with 1236a48's configuration.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup, every mode and corner | >= 0 | met; the routed database read +0.443 ns with sign-off's extraction before the ECO (sign-off) | closed |
-| Hold, every mode and corner | >= 0 | -0.053 ns at fast (A_DIN[10] of line buffer 0), -0.051 ns at slow on 2 estimator registers, also in shift (sign-off) | open |
-| Timing constraints complete | every crossing bounded | failed on the 8 scan-input paths in func and mbist; passes with 3e8214d's bound (partial run on the same database) | open until a whole run |
-| Converter capture | clock spread within 0.4 ns | 0.367 ns; worst setup 1.147 ns, hold 0.152 ns at slow (port_skew.py) | closed |
-| Square core at 53% utilization, die area goal | 53%; die at most 6,605,000 um2 | core 1,844.64 um, die 2,570 um square, 6,604,900 um2; 58.8% after tree, repair and ECO (sign-off) | closed |
+| Setup, every mode and corner | >= 0 | +0.167 ns at slow in func and mbist; the routed database read -0.279 ns before the ECO (sign-off) | closed |
+| Hold, every mode and corner | >= 0 | +0.094 ns at fast in func and mbist, +0.098 ns in shift (sign-off) | closed |
+| Timing constraints complete | every crossing bounded | constrained, sdc and exceptions pass (sign-off) | closed |
+| Converter capture | clock spread within 0.4 ns | 0.385 ns (port_skew.py) | closed |
+| Square core at 53% utilization, die area goal | 53%; die at most 6,605,000 um2 | core 1,848.48 by 1,848.42 um, die 2,570 um square, 6,604,900 um2; 58.4% after tree, repair and ECO (sign-off) | closed |
 | Pad count and placement | 49 signal, 18 supply, planned sides and order | met (check_floorplan.py) | closed |
 | Signals on Metal1 to Metal5 | no signal wire above Metal5 | 0 signal shapes above Metal5 (top_layer.py); sign-off flags the 49 ports at their TopMetal2 bond pads (tool row) | tool row |
 | Routing, DRC, LVS, antennas | clean | 0 router violations, DRC with no marker, LVS 26 of 26, 0 antenna nets (sign-off) | closed |
-| Static IR drop at full load | 1.6% (2% at 1.25 times) | 0.712% on VDD and 0.474% on VSS over the full-load B gate (81.03 mW); 0.890% and 0.592% at 1.25 times (doc/images/ir_vdd.png, ir_vss.png) (sign-off); 1.25 times scaled by scripts/ir_map.py | closed |
-| Clock-pin slew | 150 ps at typical | 203.3 ps on 5 of 8,968 pins, u_core.u_stream.stream_bands[3] (sign-off); 383.7 ps on 81 in signoff-2 | open |
-| Port registers' skew | within the limits | 1.570 ns against 1.5 on u_core.u_regs.phase_value[10] in shift mode (sign-off) | open |
-| Slew and capacitance | Liberty limits | 74 slew and 32 capacitance pins at slow (worst 3.766 ns, 571.3 fF); 248 and 89 in signoff-2 (sign-off) | open |
-| Clock-domain crossings | every crossing listed and structured | 1,317 crossings pass (sign-off) | closed |
+| Static IR drop at full load | 1.6% (2% at 1.25 times) | 0.669% on VDD and 0.412% on VSS over the full-load B gate (72.60 mW in the solver); 0.836% and 0.515% at 1.25 times, scaled by scripts/ir_map.py (doc/images/ir_vdd.png, ir_vss.png) (sign-off, partial) | closed |
+| Clock-pin slew | 150 ps at typical | met on all 8,968 register pins (sign-off); 203.3 ps on 5 pins in signoff-4 | closed |
+| Port registers' skew | within the limits | met in every mode, shift included (sign-off); 1.570 ns against 1.5 in signoff-4 | closed |
+| Slew and capacitance | Liberty limits | capacitance met; slew over on 5 pins at slow and 1 at typical, the reference SRAM's A_BIST_ADDR (worst 0.976 ns against 0.595) (sign-off); 74 and 32 pins in signoff-4 | open |
+| Clock-domain crossings | every crossing listed and structured | 1,317 crossings pass (sign-off, partial) | closed |
 | Pair budget, B fire to last word | 23,000 core cycles | 21,802 (sign-off bench) | closed |
 | MBIST over nine SRAMs | passes within 300 us | 234 us (sign-off bench); on the final netlist, zero delay, 00010000 fault-free and 00010080 with a stuck cell in line buffer 2 (mbist_gate.py) | closed |
 | Clock-gated flops | at least 90% | 97.7% (clock_gates.py) | closed |
-| Idle and half-aperture standard-cell power | 15% and 60% of full load | 5.8% and 62.6%: 57.92, 36.24 and 3.35 mW at typical (power_ratios.py) | open |
+| Idle and half-aperture standard-cell power | 15% and 60% of full load | 5.7% and 59.0%: 53.70, 31.71 and 3.09 mW at typical (power_ratios.py); 62.6% in signoff-4 | closed |
 | SRAM enables when idle; no unknown control output after reset | none | none (sram_idle.py, reset_x.py) | closed |
 | Scan shift through every chain | every chain exact | ten chains exact (scan_shift.py) | closed |
-| Instances | about 32,000 (ceiling 64,000) | 46,030 logic cells (sign-off); 46,081 synthesized cells without ABC's buffers | open against the plan's estimate |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 97.2%; 86.7% and 75% (sign-off) | closed |
+| Instances | about 32,000 (ceiling 64,000) | 46,173 logic cells (sign-off); 46,224 synthesized cells without ABC's buffers | open against the plan's estimate |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 96.9%; 86.7% and 80% (sign-off) | closed |
 
-The routed database now meets setup before the ECO because slew, capacitance and setup are repaired on the global routes, which show the nets that run round the SRAM column's end (runs/route-3.rst). The remaining hold misses lie on paths into the phase estimator and a line-buffer write pin, where the gated clock spread of 3.3 ns leaves the ECO's repair little room. The slew and capacitance misses are mostly on the ECO's own hold buffers. The half-aperture power is held up by the shared logic's clock (runs/power-1.rst). Runs are recorded in `runs/index.rst`.
+The half-aperture ratio passes since the phase estimator's CORDIC and sum registers and the stream engine sit behind local clock gates (runs/power-2.rst, the one RTL change after freeze, reviewed as design review R20 to R24). The ECO now runs in two rounds, the second from the first's own extraction, and puts each hold cell at its loads, so that no weak delay cell drives a wire round the SRAM column's end; slew repair buffers that it put on the reference SRAM's BIST address wires by its estimate are the remaining misses (runs/eco-1.rst). Runs are recorded in `runs/index.rst`.
 
 ## Layout of the repository
 
