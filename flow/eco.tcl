@@ -118,8 +118,12 @@ proc upsize_drivers {held} {
 puts "ECO: [upsize_drivers [lmap cell $held {get_full_name $cell}]] drivers upsized by the extraction"
 # The margins cover the difference between the repair's estimate of the rerouted nets and sign-off's extraction of
 # them: with 0.02 ns and 0.05 ns, and none on slew and capacitance, sign-off read -0.118 ns of setup, -0.030 ns of
-# hold, 123 slew and 99 capacitance pins on route-2 after this ECO (ead4425).
+# hold, 123 slew and 99 capacitance pins on route-2 after this ECO (ead4425). The repair buffers long wires from its
+# estimate, and its buf_1 buffers left the reference SRAM's A_BIST_ADDR pins at up to 0.976 ns against 0.595 at the
+# slow corner in signoff-6, so they are at least buf_2.
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+unset_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
 
 # hold cells at their loads
@@ -176,7 +180,9 @@ report_worst_slack -min -digits 3
 
 # Hold buffers that the repair put on long nets drove up to 571 fF in signoff-3, so slew and capacitance are repaired
 # once more. global_connect passes over cells that are held, which left the delay cells without supplies.
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+unset_dont_use sg13g2_buf_1
 unset_dont_touch $held
 # Cells that the repair left where they were, with every net routed, are locked while the new, resized and moved
 # cells are legalized, so that few nets lose their wires (2,414 on route-2 without the lock, 487 with it).

@@ -36,7 +36,7 @@ Figures from the sign-off command are marked "sign-off"; the others come from th
 | Instances | about 32,000 (ceiling 64,000) | 46,173 logic cells (sign-off); 46,224 synthesized cells without ABC's buffers | open against the plan's estimate |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 96.9%; 86.7% and 80% (sign-off) | closed |
 
-The half-aperture ratio passes since the phase estimator's CORDIC and sum registers and the stream engine sit behind local clock gates (runs/power-2.rst, the one RTL change after freeze, reviewed as design review R20 to R24). The ECO now runs in two rounds, the second from the first's own extraction, and puts each hold cell at its loads, so that no weak delay cell drives a wire round the SRAM column's end; slew repair buffers that it put on the reference SRAM's BIST address wires by its estimate are the remaining misses (runs/eco-1.rst). Runs are recorded in `runs/index.rst`.
+The half-aperture ratio passes since the phase estimator's CORDIC and sum registers and the stream engine sit behind local clock gates (runs/power-2.rst, the one RTL change after freeze, reviewed as design review R20 to R24). The ECO now runs in two rounds, the second from the first's own extraction, and puts each hold cell at its loads, so that no weak delay cell drives a wire round the SRAM column's end; slew repair buffers that it put on the reference SRAM's BIST address wires by its estimate are the remaining misses (runs/eco-1.rst). The commit after signoff-6 holds those buffers to buf_2 and larger, which left 3 slow-corner pins and 1 typical pin in a trial ECO on signoff-6's database (eco-1c); it has had no whole run. Runs are recorded in `runs/index.rst`.
 
 ## Layout of the repository
 
