@@ -77,6 +77,18 @@ source flow/eco_clocks.tcl
 # the extraction finds over the slew or capacitance limit gets a driver stronger by one and a half times its excess
 # (u_core.u_ref.u_mem.u_sram/A_ADDR[4] read 1.68 ns against 0.60 on a buf_1 before the ECO of signoff-4). This runs
 # ahead of the repair, which would otherwise resize the driver by its estimate and hide the miss.
+# The report names a pin as instance/port. Brackets in a flat instance name are escaped for get_pins, but a macro's bus
+# port such as A_BIST_ADDR[0] is matched only as written: escaped too, the reference SRAM's address pins were not found,
+# and their drivers were never upsized (signoff-6 and its trials).
+proc pin_by_name {name} {
+  set slash [string last / $name]
+  if {$slash < 0} {
+    return ""
+  }
+  set inst [string range $name 0 [expr {$slash - 1}]]
+  set port [string range $name [expr {$slash + 1}] end]
+  return [get_pins -quiet "[string map {[ \\[ ] \\]} $inst]/$port"]
+}
 proc upsize_drivers {held} {
   with_output_to_variable text {
     report_check_types -max_slew -max_capacitance -violators
@@ -84,8 +96,12 @@ proc upsize_drivers {held} {
   set excess [dict create]
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name limit value]} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq ""} continue
+    set pin [pin_by_name $name]
+    # a port's driver is its pad, whose board-load limits are judged under the sign-off's macro pins
+    if {$pin eq "" && [llength [get_ports -quiet $name]] == 1} continue
+    if {$pin eq ""} {
+      error "ECO: pin $name of the slew and capacitance report not found"
+    }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] != 1} continue
     set cell [get_full_name [get_cells -of_objects $driver]]
