@@ -30,3 +30,8 @@ power_ratios half/full       0.626                              0.590 (53.70 and
 The remaining slew misses are the ECO's own. In its second round the slew repair put long-wire buffers (sg13g2_buf_1, wire21379 to wire21381) on the reference SRAM's BIST address nets by its estimate, and each wire reaches its pin round the SRAM's north side, with an antenna diode 130 um past the pin. The upsizing step had already run in that round, so it never saw them.
 
 The project's scripts: clock_gates 97.7%, sram_idle, reset_x, power_ratios (idle/full 0.057, half/full 0.590; clock 41.8% of full-load standard-cell power), scan_shift (ten chains exact), port_skew (0.385 ns), top_layer (0 signal shapes above Metal5) and mbist_gate (00010080 with the fault) pass. The IR maps in doc/images and runs/signoff.csv come from this run, the maps from the partial run. The csv was recorded by the whole run, before the configuration change, and its figures do not depend on it.
+
+Two later readings of this run's results:
+
+- The upsizing step could not have mended these pins in either round, whatever their order. It looked each reported pin up with the brackets of the whole name escaped, which finds a bracketed flat instance name but not a macro's bus port such as ``A_BIST_ADDR[0]``. Every SRAM pin in the report was skipped without a word, so the five drivers of those pins at the first round's start (place13247, place13248, place13250 and two a21oi_1 line-address drivers) were never upsized, and the repair then buffered the wires by its estimate. 389a798 escapes only the instance part and stops the ECO on any pin it cannot find; on this run's round inputs it upsizes those five drivers in the first round and wire21092 in the second (eco-1d in :doc:`eco-1`).
+- ``signoff run --only routing`` with signoff 1.6d on this run's database, run alone afterwards, read the same ``top_layer`` result: 49 nets above Metal5, each a signal port at its TopMetal2 bond pad. The other five routing items pass (0 of 59,830 nets open, 0 shorts, 0 rule violations).
