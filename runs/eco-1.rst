@@ -24,3 +24,19 @@ clock-pin slew, typical          203.3 ps, 5 pins        172.1 ps, 1 pin        
 Two misses were left in eco-1b. u_core.u_ref.u_mem.u_sram/A_ADDR[4] read 1.724 ns at the slow corner, driven by a buf_1: the step that upsizes drivers from the extraction ran after the slew repair, which had already resized the driver by its estimate and hidden the miss, so it found nothing in either round (d15d71c runs it first). u_core.u_stream.stream_bands[3] read 189 ps at the typical corner, since it hangs on a net of the tree's upper level beside three leaf buffers and the trial looked at leaf nets only (1adaeb2 looks at every driver; on eco-1b's first round it then buffers stream_bands[3]). The shift-mode port skew of u_core.u_regs.phase_value[10] is a scan-stitching matter, mended in the flow by 35f9100, and was not part of these trials.
 
 eco-1c ran the ECO of d15d71c with the long-wire buffers of the slew repair held to buf_2 and larger, on signoff-6's inputs (its routed database, scan plan and extraction) at 8 threads, and was judged the same way. Setup (+0.169 ns), hold (+0.094 ns at fast), clocks and capacitance stay met, and the slew misses fall from 5 to 3 pins at the slow corner (worst u_core.u_ref.u_mem.u_sram/A_BIST_ADDR[0] 0.803 ns against 0.595, driven by the buf_2 wire21092 whose wire reaches the pin round the SRAM's north side; then A_ADDR[1] of line buffer 1 at 0.646 ns) and stay at 1 at typical (0.491 ns against 0.476). The change is in flow/eco.tcl after signoff-6 and has had no whole run. A driver strong enough for such a wire would need the extraction of the round that placed it, so a third round, or an upsizing pass on the second round's own extraction, is the next step.
+
+eco-1d ran the ECO of 389a798 on signoff-6's inputs at 4 threads, judged the same way. The reading of eco-1c was wrong about the cause: the upsizing step looked each reported pin up with every bracket of its name escaped, which finds a bracketed flat instance name but not a macro's bus port, so each SRAM pin in the report was skipped without a word, in eco-1b and signoff-6 as well. 389a798 escapes only the instance part of the name and stops the ECO on a pin that it cannot find. The first round then upsized the reference SRAM's three BIST address drivers (place13247, place13248 and place13250, from buf_2 to buf_8, at 1.65 to 1.87 times the limit) and the two a21oi_1 drivers of line buffer 1's address (to a21oi_2), and the second round found only one register over its limit by the first round's extraction.
+
+================================ ======================= =======================
+Sign-off reading                 eco-1c                  eco-1d
+================================ ======================= =======================
+setup, slow                      +0.169 ns               +0.186 ns
+hold, worst of three corners     +0.094 ns               +0.094 ns
+slew, slow                       3 pins (0.803 ns)       0
+slew, typical                    1 pin (0.491 ns)        0
+capacitance, every corner        0                       0
+clock-pin slew, typical          met                     met (85.6 ps worst)
+port skew, every mode            met                     met (adc_clk 0.404 ns against 0.6 at slow)
+================================ ======================= =======================
+
+``signoff run --only parasitics,slack,electrical,clocks`` read ``SIGNOFF PARTIAL`` with all four checks passing (electrical 28 of 28 items, slack 57 of 57, clocks 27 of 27).
