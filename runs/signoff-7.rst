@@ -1,0 +1,30 @@
+signoff-7: a clean make signoff of b2646c1
+==========================================
+
+One ``make signoff NUM_CORES=8`` ran in a clean clone of 389a798 with an empty build folder and an empty HOME. During synthesis the clone was fast-forwarded to b2646c1, which changes only signoff/pending (the electrical row is dropped) and the record of signoff-6. No flow stage reads either file, and the sign-off command read the pending list at its end, so the run is that of b2646c1. It carries the ECO lookup fix of 389a798 (eco-1d in :doc:`eco-1`) on the design of signoff-6. The run took 2 h 49 min: synthesis to the routed and filled database 62 min (detailed route 48), ECO 43 min in two rounds, ECO GDS 11 min, the sign-off command 50 min (DRC 49.5 min, LVS 23.6 min), with the project's scripts beside it.
+
+The routed database before the ECO is bit for bit the one of signoff-6 (md5 e511497f of lanes4/6_final.odb in both), since no stage before the ECO changed. The ECO's first round upsized the reference SRAM's three BIST address drivers (place13247, place13248 and place13250, buf_2 to buf_8) and the two a21oi_1 drivers of line buffer 1's address from the extraction, then placed 277 hold cells at their loads and rerouted 364 nets. The second round found one register over its limit by the first round's extraction, added 21 hold cells and rerouted 34 nets.
+
+Verdict: ``SIGNOFF OPEN lomond_pcp (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record``.
+
+The one open item is ``routing:top_layer``, the tool row of signoff/pending: the 49 signal ports are counted at their TopMetal2 bond pads. scripts/signoff/top_layer.py found 0 signal shapes above Metal5 on the final database.
+
+============================ ================================== ==================================================
+Check                        signoff-6 (d15d71c)                signoff-7 (b2646c1)
+============================ ================================== ==================================================
+verdict                      FAIL, 23 passed                    OPEN, 28 passed, routing (tool row) only
+setup, slow, func and mbist  +0.167 ns                          +0.186 ns
+hold, worst corner           +0.094 ns at fast                  +0.094 ns at fast (shift +0.098 ns)
+clock-pin slew, typical      met                                met, worst 85.6 ps
+port skew, every mode        met                                met, adc_clk 0.404 ns against 0.6 at slow
+slew, slow / typical         5 / 1 pins                         0 / 0
+capacitance, every corner    met                                met
+crossings                    1 missing entry                    1,317 pass
+ir, VDD and VSS              could not run                      0.669% and 0.412% at 72.60 mW
+drc, lvs, antenna            pass                               pass (no marker, 26 of 26, 0 nets)
+power_ratios half/full       0.590                              0.590 (31.70 of 53.70 mW)
+============================ ================================== ==================================================
+
+Other figures of the sign-off command: 46,224 synthesized cells and 46,173 logic cells, 59,836 placed cells at 58.4% of the core, 3,629 mm of wire with none on Metal1 or the top metals, 76.80 mW over the full-load B gate (standard cells 53.11 mW, SRAMs 19.47 mW, pads 4.22 mW), bench pair 21,802 core cycles, MBIST 234 us, coverage 98.7% of lines and 96.9% of branches, mutants 86.7% and 80%. The DRC deck left 809 markers uncounted inside black boxes, where a bond pad meets its I/O cell, as in every earlier run. Eight mutants survived in the mutants check, as in signoff-6; its score passes, and the bench gained runs for them after this run (see the README).
+
+The project's scripts all pass: clock_gates 97.7%, sram_idle, reset_x, power_ratios (idle/full 0.058, half/full 0.590; clock 41.8% of full-load standard-cell power), scan_shift (ten chains exact), port_skew (0.383 ns against 0.4), top_layer (0 signal shapes above Metal5) and mbist_gate (00010080 with the injected fault). runs/signoff.csv, the IR maps in doc/images and the final picture come from this run.
