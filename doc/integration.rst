@@ -330,7 +330,7 @@ The release run of 1.0, signoff-4 (7079a2e, one make signoff from a clean checko
      - 46,030 logic cells at LANES = 4 against the plan's estimate of about 32,000, mostly in the phase estimator and the demodulators
      - none at the pins
 
-These limits are those of release 1.0. The later run signoff-6 (d15d71c, runs/signoff-6.rst), with the estimator's and stream engine's local clock gates and a two-round ECO, meets setup, hold, clock-pin slew, port skew and capacitance in every mode and at every corner, and half-aperture power at 0.590 of full load. Its open items are slew on the reference SRAM's BIST address pins (5 pins at the slow corner, worst 0.976 ns against 0.595 ns, and 1 at typical), pins that the SRAM uses only in memory test, and the tool row.
+These limits are those of release 1.0. The later run signoff-7 (b2646c1, runs/signoff-7.rst), with the estimator's and stream engine's local clock gates and a two-round ECO, meets setup, hold, slew, capacitance, clock-pin slew and port skew in every mode and at every corner, and half-aperture power at 0.590 of full load. Its one open item is the sign-off command's count of the signal ports at their TopMetal2 bond pads, which the README lists as a tool row.
 
 The following were not checked, or were checked only in part:
 
