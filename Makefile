@@ -202,6 +202,7 @@ test:
 
 test-model:
 	$(PYTHON) tests/model/harness.py
+	$(PYTHON) tests/gen_cases.py --check
 
 test-signoff:
 	signoff run signoff/lomond_pcp.toml --only lock,design,bench,coverage,mutants

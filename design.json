@@ -85,7 +85,9 @@
       "+test=early_fires",
       "+test=long_gate",
       "+test=overflow",
-      "+test=drift"
+      "+test=drift",
+      "+test=clip",
+      "+test=restart"
     ]
   },
   "spec": "doc/interface.rst",

@@ -24,7 +24,9 @@ module lomond_pcp_tb;
   localparam bit [7:0] SCRATCH = 8'h0E;
 
   localparam int IDLE = 0;
+  localparam int A_RUN = 1;
   localparam int WAIT_B = 2;
+  localparam int B_RUN = 3;
 
   localparam int CODE_A = 0;
   localparam int CODE_B = 1;
@@ -452,6 +454,7 @@ module lomond_pcp_tb;
   realtime last_word_time;
   logic [15:0] expected_phase;
   int streams_started = 0;
+  realtime cut_time;
 
   logic [13:0] held;
   bit held_valid = 1'b0;
@@ -508,6 +511,7 @@ module lomond_pcp_tb;
       if (mismatches != 0)
         fail({"cut frame", mismatch_summary()});
       note($sformatf("frame %s cut after %0d words", frame_case, word_index));
+      cut_time = launch_time;
       frames_cut++;
       cut_armed = 1'b0;
       in_frame = 1'b0;
@@ -666,6 +670,126 @@ module lomond_pcp_tb;
     watchdog_ns = 1.0e6;
     bring_up(17.9, 5.0, 12.5);
     run_single_pair("pair_overflow");
+  endtask
+
+  // clip: line A on the limits of the compressed sample in every band, and a
+  // stream right after a stream of seven elements
+
+  task automatic run_clip();
+    int slot;
+    watchdog_ns = 1.0e6;
+    bring_up(11.3, 2.7, 18.0);
+    load_case("pair_clip_8");
+    load_case_references();
+    load_case("pair_clip_7");
+    load_case_references();
+    configure_case();
+    slot = next_slot(20);
+    fire_pair(slot, "pair_clip_7");
+    load_case("pair_clip_8");
+    configure_case();
+    fire_pair(slot + 2 * PERIOD, "pair_clip_8");
+    wait_frames(2, pair_ns());
+    expect_counts(0, 0, 2, "after two clipped pairs");
+    expect_phase("after two clipped pairs");
+  endtask
+
+  // restart: RESTART ends an A firing while its first decimated sample is
+  // still in the pipeline, and a code A strobe arrives right behind it. The
+  // pair has one element and a weak cross product whose last term carries
+  // between the halves of the estimator's sums.
+
+  int restart_fire_drops = 0;
+  int restart_pair_drops = 0;
+
+  // Fires mark frames marked and marked + 9, and the last DATA bit of a
+  // RESTART write is sampled about offset_ns after the first fire. The second
+  // strobe is accepted as code A only if RESTART comes between the two.
+  task automatic restart_trial(int marked, real offset_ns, output bit accepted);
+    realtime first_fire;
+    bit [31:0] value;
+    first_fire = source.frame_time + (marked - 5 - current_frame()) * FRAME_NS + 5.0;
+    fork
+      begin
+        fire_at(marked);
+        fire_at(marked + 9);
+      end
+      begin
+        wait_until(first_fire + offset_ns - 62 * 50.0);
+        reg_write(CMD, 32'h1);
+      end
+    join
+    wait_ns(1000.0);
+    reg_read(STATUS, value);
+    if (value == 32'(A_RUN | CODE_B << 4)) begin
+      accepted = 1'b1;
+      restart_pair_drops += 1;
+    end else if (value == 32'(IDLE | CODE_A << 4)) begin
+      accepted = 1'b0;
+      restart_fire_drops += 1;
+      restart_pair_drops += 1;
+    end else begin
+      fail($sformatf("RESTART %0.0f ns after a fire: STATUS reads %08h", offset_ns, value));
+    end
+  endtask
+
+  task automatic run_restart();
+    int slot;
+    bit accepted;
+    real offset;
+    watchdog_ns = 1.5e6;
+    bring_up(3.7, 0.9, 27.0);
+    load_case("pair_weak");
+    load_case_references();
+    configure_case();
+
+    // search from late to early for the latest RESTART that still lets the
+    // second strobe in
+    note("RESTART moved earlier until the second strobe is accepted");
+    offset = 800.0;
+    accepted = 1'b0;
+    while (!accepted) begin
+      if (offset < -1200.0)
+        fail("no RESTART timing let the second strobe in");
+      restart_trial(current_frame() + 150, offset, accepted);
+      if (!accepted)
+        offset -= 50.0;
+    end
+    reg_write_settled(CMD, 32'h1);
+    restart_pair_drops += 1;
+    expect_counts(restart_fire_drops, restart_pair_drops, 0, "after the RESTART search");
+
+    // the same timing again, with the second strobe on a frame that the
+    // expected frame serves
+    note($sformatf("RESTART %0.0f ns after the fire, second strobe followed by its pair", offset));
+    offset += 50.0;
+    accepted = 1'b0;
+    while (!accepted) begin
+      if (offset < -1200.0)
+        fail("no RESTART timing let the second strobe in");
+      slot = next_slot(150);
+      restart_trial(slot - 9, offset, accepted);
+      if (!accepted)
+        offset -= 50.0;
+    end
+    expect_frame("pair_weak");
+    fire_at(slot + case_b_offset);
+    wait_frames(1, pair_ns());
+    expect_counts(restart_fire_drops, restart_pair_drops, 1, "after a pair right behind RESTART");
+    expect_phase("after a pair right behind RESTART");
+
+    // an estimate abandoned in its B gate leaves PHASE as it was
+    note("RESTART in a B gate");
+    slot = current_frame() + 20;
+    fire_at(slot);
+    fire_at(slot + 8 * (case_gate_delay + 256) + 45);
+    wait_frame(fire_marked + 8 * case_gate_delay + 300);
+    expect_status(B_RUN, 0, CODE_A, "B gate");
+    reg_write_settled(CMD, 32'h1);
+    restart_pair_drops += 1;
+    expect_status(IDLE, 0, CODE_A, "after RESTART in a B gate");
+    expect_counts(restart_fire_drops, restart_pair_drops, 1, "after RESTART in a B gate");
+    expect_phase("after RESTART in a B gate");
   endtask
 
   // idle: converter clock running, no fire
@@ -1062,9 +1186,14 @@ module lomond_pcp_tb;
     expect_reg(COEF_ADDR, 32'h47, "COEF_ADDR after refused accesses");
     expect_counts(2, 2, 0, "fires with MBIST_EN");
 
+    // March C- makes ten accesses per word, one per core cycle, so DONE
+    // cannot rise within 25,600 cycles of the start
     note("wait for DONE");
     forever begin
       reg_read(MBIST, value);
+      if (value[16] && $realtime - start < 25600 * 8.695)
+        fail($sformatf("MBIST done %0.1f us after the start, before the 25,600 core cycles of March C-",
+                       ($realtime - start) / 1000.0));
       if (value[16])
         break;
       if (value[17] !== 1'b1)
@@ -1173,7 +1302,11 @@ module lomond_pcp_tb;
     bit [61:0] received;
     int slot;
     int frames;
-    watchdog_ns = 2.5e6;
+    realtime write_end;
+    real write_to_cut;
+    real fire_to_word;
+    int streams;
+    watchdog_ns = 3.0e6;
 
     note("rst_n for 200 ns with fire held high across the release and a ring frame right after it");
     start_clocks(5.3, 1.7, 37.0);
@@ -1228,12 +1361,22 @@ module lomond_pcp_tb;
     end
     expect_reset_values("after the ring sweep");
 
-    note("rst_n swept across converter frames");
+    // the first strobe that fire can make after rst_n is taken
+    note("rst_n swept across converter frames, each followed by the earliest fire");
     for (int point = 0; point < 8; point++) begin
       wait_frame(current_frame() + 3);
       #(1.3 + 5.0 * point);
       chip_reset(200.0);
+      repeat (9) @(posedge adc_clk);
+      #5.0;
+      fire = 1'b1;
+      #(FIRE_WIDTH);
+      fire = 1'b0;
+      ring_sync();
+      expect_status(A_RUN, 0, CODE_B, $sformatf("earliest fire after rst_n at sweep point %0d", point));
+      expect_counts(0, 0, 0, $sformatf("earliest fire after rst_n at sweep point %0d", point));
     end
+    chip_reset(200.0);
 
     note("soft resets swept across converter frames");
     ring_sync();
@@ -1261,9 +1404,12 @@ module lomond_pcp_tb;
     wait_until(stream_start_time + 1000.0);
     cut_armed = 1'b1;
     frames = frames_cut;
-    reg_write_settled(CTRL, 32'h100 | 32'(case_elem_en));
+    reg_write(CTRL, 32'h100 | 32'(case_elem_en));
+    write_end = $realtime;
+    wait_ns(1000.0);
     if (frames_cut != frames + 1)
       fail("frame not stopped by CORE_RST");
+    write_to_cut = cut_time - (write_end - 825.0);
     reg_write(CTRL, 32'(case_elem_en));
     expect_counts(0, 0, 0, "after CORE_RST in a stream");
 
@@ -1286,7 +1432,30 @@ module lomond_pcp_tb;
     soft_reset(32'h200, "CAP_RST in a stream");
     wait_frames(1, pair_ns());
     expect_counts(0, 0, 1, "after CAP_RST in a stream");
-    expect_phase("after the resets");
+    expect_phase("after CAP_RST in a stream");
+
+    // The pair above gives the time from the B fire to the first word, and
+    // the CORE_RST cut the time from the last DATA bit of a write to its
+    // effect. CAP_RST is aimed 330 ns before the first word, which is in the
+    // CORDIC steps of the estimate, and either outcome is judged.
+    note("CAP_RST at the end of a phase estimate");
+    fire_to_word = stream_start_time - b_fire_time;
+    streams = streams_started;
+    fire_pair(next_slot(20), "pair_full");
+    wait_until(b_fire_time + fire_to_word - write_to_cut - 330.0 - 61.5 * 50.0);
+    reg_write(CTRL, 32'h200 | 32'(case_elem_en));
+    reg_write(CTRL, 32'(case_elem_en));
+    if (streams_started == streams) begin
+      expected_frames.delete();
+      expect_status(IDLE, 0, CODE_A, "after CAP_RST in a phase estimate");
+      expect_counts(0, 1, 1, "after CAP_RST in a phase estimate");
+      expect_phase("after CAP_RST in a phase estimate");
+    end else begin
+      note("CAP_RST came after the estimate");
+      wait_frames(2, pair_ns());
+      expect_counts(0, 0, 2, "after CAP_RST behind a phase estimate");
+      expect_phase("after CAP_RST behind a phase estimate");
+    end
   endtask
 
   initial begin
@@ -1304,6 +1473,8 @@ module lomond_pcp_tb;
       "long_gate": run_long_gate();
       "overflow": run_overflow();
       "drift": run_drift();
+      "clip": run_clip();
+      "restart": run_restart();
       default: fail({"unknown run ", test_name});
     endcase
     pass();

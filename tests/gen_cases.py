@@ -82,16 +82,13 @@ def echo_refs():
 
 
 def overflow_refs():
-    """Reference 0 has every tap at -8 - 8j, reference 1 every tap at -8."""
+    """Every tap of a reference is the same: -8 - 8j, -8, 1, 7 and then 7 + 7j."""
+    constant_taps = {0: (-8, -8), 1: (-8, 0), 2: (1, 0), 3: (7, 0)}
     words = []
     for ref in range(8):
+        h_i, h_q = constant_taps.get(ref, (7, 7))
         for t in range(32):
-            if ref == 0:
-                words.append(tap_word(-8, -8, t))
-            elif ref == 1:
-                words.append(tap_word(-8, 0, t))
-            else:
-                words.append(tap_word(7, 7, t))
+            words.append(tap_word(h_i, h_q, t))
     return words
 
 
@@ -109,7 +106,16 @@ CASES = {
                       mode=MODE_ECHO, b_offset=2 * PERIOD, refs=0),
     "pair_overflow": dict(elem_en=0xFF, gate_delay=35, nco_freq=0x40000000, ref_a=0, ref_b=1, shift=6,
                           mode=MODE_FULL_SCALE, b_offset=PERIOD, refs=1),
+    "pair_weak": dict(elem_en=0x01, gate_delay=35, nco_freq=0x33433333, ref_a=0, ref_b=1, shift=9,
+                      mode=MODE_ECHO, b_offset=PERIOD, refs=0),
+    "pair_clip_7": dict(elem_en=0x7F, gate_delay=35, nco_freq=0x40000000, ref_a=1, ref_b=2, shift=5,
+                        mode=MODE_FULL_SCALE, b_offset=PERIOD, refs=1),
+    "pair_clip_8": dict(elem_en=0xFF, gate_delay=35, nco_freq=0x40000000, ref_a=3, ref_b=2, shift=5,
+                        mode=MODE_FULL_SCALE, b_offset=PERIOD, refs=1),
 }
+
+# the line A limit that each clipping case must reach, as the signs of I and Q
+CLIP_SIGNS = {"pair_clip_7": (1, -1), "pair_clip_8": (-1, 1)}
 
 
 def model_config(case, lanes):
@@ -148,6 +154,39 @@ def check_overflow(case, lanes):
     assert (line_a[0][0] + rotated) >> 1 > 32767, "combined sample does not saturate"
 
 
+def check_clip(name, case, lanes):
+    """Line A sits on one corner of the limits and line B stays inside them. The combined samples stay inside as
+    well, so that a wrong limit value in any element reaches the frame."""
+    cfg = model_config(case, lanes)
+    xa = firing_frames(case, 0, cfg)
+    xb = firing_frames(case, case["b_offset"], cfg)
+    sign_i, sign_q = CLIP_SIGNS[name]
+    corner = (32767 if sign_i > 0 else -32768, 32767 if sign_q > 0 else -32768)
+    lines_a = {e: pcp_model.gate_line(xa[e], cfg, "A") for e in cfg.enabled()}
+    lines_b = {e: pcp_model.gate_line(xb[e], cfg, "B") for e in cfg.enabled()}
+    assert all(a == corner for line in lines_a.values() for a in line), f"{name}: line A is not limited"
+    assert all(abs(v) < 32767 for line in lines_b.values() for b in line for v in b), f"{name}: line B is limited"
+    _, rc, rs, _, _ = pcp_model.phase_estimate(lines_a, lines_b, cfg.elem_en)
+    combined = pcp_model.combine(lines_a, lines_b, rc, rs, cfg.elem_en)
+    assert all(-32768 < v < 32767 for line in combined.values() for o in line for v in o), \
+        f"{name}: combined sample is limited"
+
+
+def check_weak(case, lanes):
+    """The cross product is small, and its last term carries out of the low 22 bits of the estimator's sums."""
+    cfg = model_config(case, lanes)
+    xa = firing_frames(case, 0, cfg)
+    xb = firing_frames(case, case["b_offset"], cfg)
+    (element,) = cfg.enabled()
+    line_a = pcp_model.gate_line(xa[element], cfg, "A")
+    line_b = pcp_model.gate_line(xb[element], cfg, "B")
+    terms = [(a_i * b_i + a_q * b_q, a_q * b_i - a_i * b_q) for (a_i, a_q), (b_i, b_q) in zip(line_a, line_b)]
+    assert all(abs(sum(t[part] for t in terms)) < 1 << 24 for part in (0, 1)), "cross product too large"
+    low = 1 << 22
+    carries = [sum(t[part] for t in terms[:-1]) % low + terms[-1][part] % low >= low for part in (0, 1)]
+    assert any(carries), "the last term does not carry"
+
+
 def header(what):
     return f"// {what}, written by {COMMAND}\n"
 
@@ -167,7 +206,11 @@ def render():
         files[f"{name}.cfg"] = (header("elem_en, gate_delay, nco_freq, filter, mode, b_offset, refs")
                                 + hex_lines(fields, 8))
         for lanes in (8, 4):
-            if case["mode"] == MODE_FULL_SCALE:
+            if name == "pair_weak":
+                check_weak(case, lanes)
+            if name in CLIP_SIGNS:
+                check_clip(name, case, lanes)
+            elif case["mode"] == MODE_FULL_SCALE:
                 check_overflow(case, lanes)
             _, _, _, words, phase = expected(case, lanes)
             files[f"{name}_l{lanes}.hex"] = (header(f"word count, phase, then the frame words at LANES = {lanes}")
@@ -191,7 +234,8 @@ def main():
             path.write_text(text)
     if args.check:
         known = set(files)
-        extra = [p.name for p in CASES_DIR.iterdir() if p.name not in known]
+        # subfolders hold other checks' own cases
+        extra = [p.name for p in CASES_DIR.iterdir() if p.is_file() and p.name not in known]
         for name in stale:
             print(f"stale: tests/cases/{name}")
         for name in extra:
