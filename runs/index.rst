@@ -26,4 +26,4 @@ signoff-7    b2646c1  4      sign-off      +0.186   0        +0.094 0          0
 
 route-3 gives the estimate from global routes after flow/grt_repair.tcl, with hold at the fast corner before the ECO.
 
-Records that are not flow runs: :doc:`views-1` (hand-off views and their read-back), :doc:`power-1` (full-load power and IR window, IR map, power ratios by block and clock subtree), :doc:`power-2` (local clock gates in the estimator and the stream engine, the one RTL change after freeze), :doc:`eco-1` (ECO trials on signoff-4's and signoff-6's databases) and :doc:`mbist-1` (MBIST on the final netlist with an injected fault). :doc:`release-1.0` records the release run of 1.0.
+Records that are not flow runs: :doc:`views-1` (hand-off views and their read-back), :doc:`power-1` (full-load power and IR window, IR map, power ratios by block and clock subtree), :doc:`power-2` (local clock gates in the estimator and the stream engine, the one RTL change after freeze), :doc:`eco-1` (ECO trials on signoff-4's and signoff-6's databases), :doc:`mbist-1` (MBIST on the final netlist with an injected fault) and :doc:`bench-1` (bench runs for the surviving mutants). :doc:`release-1.0` records the release run of 1.0.

@@ -34,7 +34,7 @@ Figures from the sign-off command are marked "sign-off"; the others come from th
 | SRAM enables when idle; no unknown control output after reset | none | none (sram_idle.py, reset_x.py) | closed |
 | Scan shift through every chain | every chain exact | ten chains exact (scan_shift.py) | closed |
 | Instances | about 32,000 (ceiling 64,000) | 46,173 logic cells (sign-off); 46,224 synthesized cells without ABC's buffers | open against the plan's estimate |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 96.9%; 86.7% and 80%, 8 survivors (sign-off) | closed |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 96.9%; 86.7% and 80%, 8 survivors (sign-off). With the runs that 847ba19 adds for those survivors, 98.8% and 98.2%; 93.3% and 90%, the 4 survivors left argued unobservable at the pins (bench-1, runs/bench-1.rst) | closed |
 
 The half-aperture ratio passes since the phase estimator's CORDIC and sum registers and the stream engine sit behind local clock gates (runs/power-2.rst, the one RTL change after freeze, reviewed as design review R20 to R24). The ECO runs in two rounds, the second from the first's own extraction. It upsizes every driver that the extraction finds over a slew or capacitance limit before its repair, puts each hold cell at its loads so that no weak delay cell drives a wire round the SRAM column's end, and buffers slow register clock pins (runs/eco-1.rst). Runs are recorded in `runs/index.rst`.
 
