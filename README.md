@@ -6,7 +6,7 @@ Lomond-PCP is an eight-element coded-excitation pulse-compression processor for 
 
 The picture shows the final chip of signoff-7 after its ECO, drawn by scripts/layout_image.py from the final DEF: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, the reference SRAM on the west floor, and the filled core. doc/images/lomond_pcp_placed.png shows the floor before the clock tree, with the standard cells visible.
 
-**Sign-off status: SIGNOFF OPEN, with only the tool row open.** The latest whole run is signoff-7: one `make signoff` from a clean checkout (empty build folder, empty HOME) of 389a798, fast-forwarded during synthesis to b2646c1, which changes only the pending list and a run record (runs/signoff-7.rst). It runs from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts. Its verdict is `SIGNOFF OPEN lomond_pcp (not signed off): 28 passed; open: routing`, and the one open item is `lomond_pcp:routing:top_layer`, the tool row below. Setup, hold, slew, capacitance, clock-pin slew, port skew, crossings, IR, DRC, LVS and antennas are met, and every project script passes. The design is therefore not signed off in the command's sense (only SIGNOFF PASS is), and the tool row stays open with its stand-in. Release 1.0 (7079a2e, runs/release-1.0.rst) is unchanged.
+**Sign-off status: SIGNOFF OPEN, with only the tool row open.** The latest whole run is signoff-7: one `make signoff` from a clean checkout (empty build folder, empty HOME) of 389a798, fast-forwarded during synthesis to b2646c1, which changes only the pending list and a run record (runs/signoff-7.rst). It runs from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts. Its verdict is `SIGNOFF OPEN lomond_pcp (not signed off): 28 passed; open: routing`, and the one open item is `lomond_pcp:routing:top_layer`, the tool row below. Setup, hold, slew, capacitance, clock-pin slew, port skew, crossings, IR, DRC, LVS and antennas are met, and every project script passes. The design is therefore not signed off in the command's sense (only SIGNOFF PASS is), and the tool row stays open with its stand-in. Commits after b2646c1 change only the bench, its cases and the records (runs/bench-1.rst), so the chip is that of signoff-7, but its bench figures are not those of a whole run. Release 1.0 (7079a2e, runs/release-1.0.rst) is unchanged.
 
 ## Targets
 
