@@ -199,6 +199,8 @@ Timing
 
 out_clk is core_clk divided by 2. It runs from the end of rst_n and is low during rst_n. out_data, out_frame and out_valid change only on the core_clk edge that raises out_clk, and the receiver samples them on the next rising edge of out_clk. The words of a frame leave on consecutive out_clk periods with out_valid high, and out_frame is high with the first word only. Between frames out_valid and out_frame are low and out_data is zero. A frame lasts 95.0 us for eight elements. CTRL.CORE_RST stops a frame at the next rising edge of out_clk: out_valid falls there and the rest of the frame is not sent.
 
+Two frames are always at least 91 us apart. A frame streams after both firings of its own pair, each of 8 x (GATE_DELAY + 256) converter frames (93.1 us at GATE_DELAY = 35), and the next pair's code A strobe is accepted only once the estimate has ended, so two frames start at least 186.2 us apart. A frame ends within 95.2 us after its estimate. FRAMES rises by one as the last word of a frame leaves, so it has counted every frame sent completely before the next frame starts, and the host can read it anywhere in the gap.
+
 The figure pair_cycles is the number of core_clk cycles from the rising edge of a code B fire to the last word of its frame. With eight elements and GATE_DELAY = 35 it is about 21,800, within the 23,000 cycles of a 5 kHz firing interval.
 
 Configuration ring
@@ -277,6 +279,17 @@ MBIST
 
 With CTRL.MBIST_EN = 1, fires are dropped. CMD.MBIST_START with MBIST_EN = 1 starts a March C- test of all nine SRAMs once the sequencer is IDLE and no frame streams. The SRAMs are tested one at a time at the core clock rate. MBIST.BUSY is 1 from MBIST_START, including the wait for IDLE, while it runs, and DONE rises with the fail flags valid when it ends, within 300 us. MBIST overwrites every SRAM, so the references must be loaded again afterwards. A new MBIST_START clears DONE and the flags.
 
+======================================== ===== ===== ========================================
+Moment                                   BUSY  DONE  Fail flags
+======================================== ===== ===== ========================================
+after rst_n                              0     0     0
+from MBIST_START to the end of the test  1     0     cleared, not yet valid
+test ended                               0     1     valid
+start lapsed                             0     0     0
+======================================== ===== ===== ========================================
+
+The host keeps MBIST_EN at 1 until DONE rises. When the sequencer is IDLE and no frame streams, the test begins within a few core cycles after MBIST_START. A start that still waits for a pair or a stream lapses when MBIST_EN is cleared. BUSY then falls as the write takes effect, DONE stays 0, the flags stay cleared, and no SRAM is touched, so the references are kept. Setting MBIST_EN again does not bring the start back. A read of BUSY = 0 with DONE = 0 after MBIST_START therefore means that the test did not run, and the host sets MBIST_EN and writes MBIST_START again. Once the test has begun, clearing MBIST_EN does not stop it, and BUSY stays 1 until DONE rises. Fires are dropped and COEF_DATA accesses are refused as long as BUSY is 1, whatever MBIST_EN holds.
+
 Resets
 ------
 
@@ -323,6 +336,8 @@ fire during a stream                                 accepted or dropped by the 
 fire during MBIST or with MBIST_EN = 1               dropped
 MBIST_START during a pair or stream                  MBIST waits until the sequencer is IDLE and the stream has ended
 COEF_DATA access during MBIST                        refused (ACK = 0)
+MBIST_EN cleared while MBIST_START waits             the start lapses: BUSY falls, DONE stays 0 and no SRAM is touched
+MBIST_EN cleared while MBIST runs                    no effect, the test runs until DONE rises
 CMD.RESTART inside a strobe's judging window         the strobe takes its code from the count before or after RESTART
 two ring frames                                      served in ring order; a part serves one at a time
 CAP_RST during a stream                              the stream continues; only the firing in progress is abandoned

@@ -18,7 +18,7 @@ Core clock             115 MHz (8.695 ns) from a pad, setup uncertainty 0.26 ns
 Converter clock        50 MHz, forwarded with the data, setup uncertainty 0.4 ns
 Ring clock             20 MHz, setup uncertainty 1.5 ns
 Hold uncertainty       0.05 ns on every clock
-Size                   about 32,000 instances, nine SRAMs, 67 pads (49 signal, 18 supply)
+Size                   about 46,400 logic cells at LANES = 4 (ceiling 64,000), nine SRAMs, 67 pads (49 signal, 18 supply)
 Core                   square, 53% utilization
 Layers                 signals on Metal1 to Metal5, power grid on Metal5, TopMetal1 and TopMetal2
 Static IR drop         at most 2% per core rail at 1.25 times full-load power
@@ -276,7 +276,9 @@ ring, registers, MBIST and collars                                      3,000
 total                                                                   37,600
 ======================================================================= ====================
 
-At LANES = 4 the lanes take about half, so the total falls to about 32,000. The first synthesis counts both, and LANES is set to whichever of 4 and 8 comes nearest 32,000 instances. The model and the testbench work at both.
+At LANES = 4 the lanes take about half, so the first estimate of the total was about 32,000. The first synthesis counted both (run synth-1), and LANES is set to 4, the count nearer that estimate. The model and the testbench work at both.
+
+The planned size is the count of that synthesis at LANES = 4: 46,422 logic cells, 8,961 of them flip-flops, without the buffers that ABC inserts, the 67 pads and the nine SRAMs. The ceiling stays at 64,000. The estimate was low mainly in two units. The phase estimator with its complex multiplier alone took 7,698 cells, against 5,000 planned for the whole sequencer, estimator, stream and output, and each demodulator and decimator pair took 3,544 cells. The design was neither padded nor cut to meet either figure.
 
 Floorplan
 ---------

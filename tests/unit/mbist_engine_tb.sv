@@ -353,9 +353,66 @@ module mbist_engine_tb;
     force g_band[3].u_hist.dout[17] = 1'b0;
     run_test(9'h008, 300);
     release g_band[3].u_hist.dout[17];
+
+    // a start that waits for a stream lapses when the enable is cleared
+    seq_state <= 3'd0;
+    streaming <= 1'b1;
+    accesses = 0;
+    @(posedge clk);
+    cmd_mbist_start <= 1'b1;
+    @(posedge clk);
+    cmd_mbist_start <= 1'b0;
+    repeat (100) @(posedge clk);
+    if (!mbist_busy || mbist_done || (mbist_fail != 9'd0)) begin
+      $display("ERROR: waiting start shows busy %b done %b flags %b", mbist_busy, mbist_done, mbist_fail);
+      errors++;
+    end
+    // cleared between edges, so that the gated engine clock cannot see it early
+    @(negedge clk);
+    ctrl_mbist_en <= 1'b0;
+    begin
+      int cycles;
+      cycles = 0;
+      do begin
+        @(negedge clk);
+        cycles++;
+      end while (mbist_busy && (cycles < 20));
+      $display("lapse: busy %b done %b flags %b %0d cycles after the enable was cleared, %0d accesses",
+               mbist_busy, mbist_done, mbist_fail, cycles, accesses);
+      if (mbist_busy || mbist_done || (mbist_fail != 9'd0) || (cycles > 1)) begin
+        $display("ERROR: lapsed start leaves busy %b done %b flags %b after %0d cycles", mbist_busy, mbist_done, mbist_fail,
+                 cycles);
+        errors++;
+      end
+    end
+    if ((accesses != 0) || (bist_sel != 9'd0) || (mbist_clk_req != 9'd0)) begin
+      $display("ERROR: lapsed start touched an SRAM (%0d accesses, sel %b, clock request %b)", accesses, bist_sel,
+               mbist_clk_req);
+      errors++;
+    end
+
+    // it does not resume when the enable returns, and a new start runs
+    ctrl_mbist_en <= 1'b1;
+    streaming <= 1'b0;
+    repeat (50) @(posedge clk);
+    if (mbist_busy || mbist_done || (accesses != 0)) begin
+      $display("ERROR: lapsed start resumed");
+      errors++;
+    end
     run_test(9'h000, 300);
 
-    // withdrawing the enable cancels a waiting start
+    // once the test has begun, clearing the enable does not stop it
+    fork
+      run_test(9'h000, 300);
+      begin
+        wait (bist_men);
+        ctrl_mbist_en <= 1'b0;
+      end
+    join
+
+    // withdrawing the enable cancels a start waiting for the sequencer
+    ctrl_mbist_en <= 1'b1;
+    repeat (2) @(posedge clk);
     seq_state <= 3'd3;
     @(posedge clk);
     cmd_mbist_start <= 1'b1;

@@ -18,6 +18,10 @@ module sequencer_tb;
   localparam real ACCEPT_CYCLES = 1564.0;
   localparam real DROP_CYCLES   = 1541.0;
 
+  // two firings of 8 x (35 + 256) frames at 4.6 cycles a frame, the least
+  // that can separate two streams
+  localparam int STREAM_SPACING_MIN = 21417;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
@@ -156,6 +160,8 @@ module sequencer_tb;
   longint first_word_at = -1;
   longint first_word_due = -1;
   longint stream_end_due = -1;
+  longint last_stream_at = -1;
+  longint stream_spacing = -1;
 
   // estimate model
   longint est_due = -1;
@@ -499,6 +505,10 @@ module sequencer_tb;
           fail("stream started twice");
         end
         streams++;
+        if ((last_stream_at >= 0) && ((stream_spacing < 0) || (cycle - last_stream_at < stream_spacing))) begin
+          stream_spacing = cycle - last_stream_at;
+        end
+        last_stream_at = cycle;
         stream_t0 = cycle;
         stream_read_from = cycle + 2;
         first_word_at = -1;
@@ -938,8 +948,11 @@ module sequencer_tb;
     if (firings_done < 20) begin
       fail($sformatf("only %0d firings completed", firings_done));
     end
-    $display("sequencer_tb: %0d strobes, %0d firings, %0d streams, FIRE_DROPS %0d, PAIR_DROPS %0d",
-             strobes_seen, firings_done, streams, fire_drops, pair_drops);
+    if (stream_spacing < STREAM_SPACING_MIN) begin
+      fail($sformatf("two streams started %0d cycles apart", stream_spacing));
+    end
+    $display("sequencer_tb: %0d strobes, %0d firings, %0d streams, FIRE_DROPS %0d, PAIR_DROPS %0d, streams at least %0d cycles apart",
+             strobes_seen, firings_done, streams, fire_drops, pair_drops, stream_spacing);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

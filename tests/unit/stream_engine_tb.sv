@@ -400,6 +400,79 @@ module stream_engine_tb;
     $display("%s: %0d words, rc %0d rs %0d", where, expected.size(), signed'(rc), signed'(rs));
   endtask
 
+  // gap between two frames, in core cycles
+  bit watch_gap = 1'b0;
+  int streaming_low = 0;
+  int valid_low = 0;
+
+  always @(negedge clk) begin
+    if (watch_gap) begin
+      streaming_low += int'(!streaming);
+      valid_low += int'(!out_valid);
+    end
+  end
+
+  // a second stream_start aimed at the end of a frame, offset 0 being the
+  // emit that finds nothing left and raises frame_done
+  task automatic start_at_frame_end(input int offset, input string where);
+    int     frames_before;
+    int     done_before;
+    int     firsts_before;
+    longint end_cycle;
+    frames_before = frames_seen;
+    done_before = frames_done;
+    firsts_before = first_words;
+    refuse_mode = 0;
+    pair_elem_en = 8'h01;
+    build_frame(8'h01);
+    word_index = 0;
+    stream_start = 1'b1;
+    @(negedge clk);
+    stream_start = 1'b0;
+
+    while (!(dut.emit && (dut.values_left == 12'd0) && (dut.nibbles == 4'd0))) begin
+      @(negedge clk);
+    end
+    end_cycle = cycle;
+    streaming_low = 0;
+    valid_low = 0;
+    watch_gap = 1'b1;
+    repeat (offset) @(negedge clk);
+    stream_start = 1'b1;
+    @(negedge clk);
+    stream_start = 1'b0;
+
+    // the first frame's last word reaches the receiver before the next frame
+    for (int t = 0; (t < 8) && (frames_seen == frames_before); t++) begin
+      @(negedge clk);
+    end
+    if (frames_seen != frames_before + 1) begin
+      fail($sformatf("%s: first frame cut at word %0d of %0d", where, word_index, expected.size()));
+    end
+    word_index = 0;
+    while (!out_frame && (cycle < end_cycle + 100)) begin
+      @(negedge clk);
+    end
+    watch_gap = 1'b0;
+    for (int t = 0; t < 2 * expected.size() + 400; t++) begin
+      @(negedge clk);
+      if (!streaming) begin
+        break;
+      end
+    end
+    repeat (8) @(negedge clk);
+
+    if (frames_seen != frames_before + 2) begin
+      fail($sformatf("%s: second frame not sent whole (%0d of %0d words)", where, word_index, expected.size()));
+    end
+    if ((first_words - firsts_before != 2) || (frames_done - done_before != 2)) begin
+      fail($sformatf("%s: %0d first-word and %0d frame_done pulses for %0d frames sent whole", where,
+                     first_words - firsts_before, frames_done - done_before, frames_seen - frames_before));
+    end
+    $display("%s: %0d words twice, %0d frame_done pulses, streaming low %0d cycles, out_valid low %0d cycles between the frames",
+             where, expected.size(), frames_done - done_before, streaming_low, valid_low);
+  endtask
+
   initial begin
     print_results = $test$plusargs("print");
     for (int k = 0; k < 4; k++) begin
@@ -473,6 +546,10 @@ module stream_engine_tb;
     first_words = frames_seen;
     estimate(4);
     run_frame(8'hff, 1, "after the datapath reset");
+
+    // a stream start right after the last emit, then in it
+    start_at_frame_end(1, "stream start a cycle after the last emit");
+    start_at_frame_end(0, "stream start in the last emit cycle");
 
     $display("stream_engine_tb: %0d frames, %0d values limited, first word at most %0d cycles after the start",
              frames_seen, saturations, first_word_worst);

@@ -60,7 +60,8 @@ The project needs the `signoff` command (the sign-off), Yosys with read_slang, O
 
 ## Commands
 
-    make test        # what CI runs: model tests, sign-off lock, design, bench, coverage and mutants, flow to placement, its checks, early sign-off
+    make test        # what CI runs: model tests, sign-off lock, design, bench, coverage and mutants, unit benches, flow to placement, its checks, early sign-off
+    make test-units  # every unit bench in tests/unit, on Verilator; listed misses in tests/unit/misses.txt
     make place       # synthesis, floorplan and placement (LANES=4, NUM_CORES=8)
     make check-floorplan
     make early       # signoff --early on the placed database
