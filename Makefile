@@ -90,7 +90,7 @@ early: place
 	signoff run signoff/lomond_pcp.toml --early $(RESULTS)/3_place.odb
 
 cts: place
-	$(STAGE) cts --after place --output $(RESULTS)/4_cts.odb --files flow/cts_repair.tcl flow/clock_leaves.tcl --settings $(CTS_SETTINGS) -- \
+	$(STAGE) cts --after place --output $(RESULTS)/4_cts.odb --files flow/cts_repair.tcl flow/clock_leaves.tcl flow/clock_balance.tcl --settings $(CTS_SETTINGS) -- \
 		$(ORFS) do-4_1_cts do-4_cts
 	grep -h "^Capture\|^worst slack\|^tns" $(LOGS)/4_1_cts.log
 
@@ -184,6 +184,8 @@ signoff: eco-gds timing check-floorplan synth-netlist
 		--fault $(MBIST_FAULT) --address $(MBIST_FAULT_ADDRESS) --bit $(MBIST_FAULT_BIT) --value $(MBIST_FAULT_VALUE) \
 		--expect $(MBIST_EXPECT) --threads $(MBIST_THREADS) || status=1; \
 	wait $$run || status=1; \
+	$(MAKE) --no-print-directory clock-latency || status=1; \
+	$(MAKE) --no-print-directory delay-cells || status=1; \
 	cat build/signoff/run.log; \
 	$(PYTHON) scripts/ir_map.py --run build/signoff/lomond_pcp --config signoff/lomond_pcp.toml --images doc/images \
 		--label "$$(git rev-parse --short HEAD)" || status=1; \

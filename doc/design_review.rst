@@ -165,3 +165,88 @@ The half-aperture power ratio read 0.626 against 0.60 (runs/power-1.rst), and pa
      - none
      - scan_en reaches SCE of each new gate, and the comb root is open in shift mode. The CORDIC and result registers are written only under the same est_abort and est_start guard as before.
      - scan_shift.py on the rebuilt database; side-by-side simulation with 3,100 to 7,800 starts and 190 to 520 aborts
+
+Balanced core_clk tree
+----------------------
+
+The stock tree builds each gated branch on its own, so core_clk's latency spread 1.92 to 4.29 ns in signoff-7, and hold took 2,115 delay cells in the flow and 298 in the ECO. The change pads every early branch of core_clk at its root with a chain of delay cells, below the gate where the branch is gated, keeps the output bus registers and the out_clk divider on their short branch, and aims the SRAM clock pins 0.90 ns (slow) and 0.40 ns (fast) ahead of the registers (flow/clock_balance.tcl, the Clock tree section of the specification). The clock wire of the estimate is 0.7 ohm per um, and hold is repaired once after the tree, without margin, and then by the ECO. The change was reviewed from the requirements, the plan and the change alone, on the clock-tree and global-routing databases of a development build with the first version of the change (chains in front of gates, the signal wire for clocks, a hold margin of 0.03 ns). The fixes below were made before the release run, and release-1.2 covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R25
+     - out_data[8] against out_clk at its pin. The output registers and the divider stay on their own branch and leave on one core edge, but that branch now stands about 1.8 ns ahead of the core mean, where the offset entry's reason says about 1.2 ns. Before the ECO the pin hold read -1.139 ns slow and -0.795 ns fast.
+     - low
+     - No change to the tree. The ECO sizes the output delay cells on the routed database at the fast corner with a 0.25 ns target. The offset is reported against its stated figure by clock_latency.py.
+     - sign-off setup and output hold against out_clk at its pin in func and mbist; the Output lines of the ECO log; the offset table of clock_latency.py
+   * - R26
+     - Hold from the short branch into the padded ones: u_core.u_out.out_clk to u_core.u_stream.started launches at 1.49 ns and captures at 2.58 ns at the fast corner, and scan paths from out_data[k] enter SCD pins in u_stream and u_phase.
+     - low
+     - No change. These are ordinary hold repairs, and the stream path keeps 3.86 ns of setup at the slow corner.
+     - sign-off hold in func, mbist and shift at both corners
+   * - R27
+     - The converter capture. The walk starts at core_clk's port, so no chain carries adc_clk, and the capture delays are sized after the balance. port_skew.py on the clock-tree estimate read 0.426 ns against 0.4, where signoff-7 read 0.383 ns on its extraction.
+     - low
+     - No change. The estimate is not the extraction, and the capture window is judged on the final database.
+     - port_skew.py; sign-off setup, hold and port skew on adc_data and adc_frame at both corners
+   * - R28
+     - Scan shift. adc_data[5] to u_core.u_band_0.u_ddc.u_comb_i.state[3]/SCD in shift read -2.08 ns of hold at the slow corner, since the chain heads are clocked about 2 ns later than before. eco_scan.tcl was written for misses of about 1.4 ns.
+     - low
+     - No change. eco_scan.tcl sizes each scan input at the slow corner with up to 12 cells.
+     - sign-off hold in shift at both corners; the Scan lines of the ECO log; scan_shift.py
+   * - R29
+     - March C- through A_BIST_CLK. The first version moved only the pin that it padded, so a chain at an SRAM's A_CLK would have left A_BIST_CLK on the old net.
+     - low
+     - Fixed: a chain at a macro moves every input pin of that instance on the net, so A_CLK and A_BIST_CLK stay together.
+     - sign-off setup and hold in mbist; mbist_gate.py (zero delay)
+   * - R30
+     - The SRAM read path and input setup with the SRAM clock ahead. Input setup kept at least 3.70 ns and the read path at least 1.67 ns (1.31 ns planned without skew), and 20 hold cells remained on SRAM inputs.
+     - none
+     - No change. The specification's SRAM paragraph now says that the clock advance takes the place of a hold cell on each input.
+     - sign-off setup and hold in func and mbist at both corners; delay_cells.py
+   * - R31
+     - The root gate enables. Each en_q register beside a root gate is padded with the other registers and is now clocked 1.0 to 2.8 ns after its gate's clock pin. GATE setup kept 4.21 to 6.26 ns at the slow corner.
+     - low
+     - No change. The specification (Accumulator and root gates) states the skew and the slack that is left.
+     - the enable table of clock_latency.py; sign-off setup and gating checks in func
+   * - R32
+     - Clock-pin slew at the end of a chain. Each chain ends in a buf_4, and chain ends read at most 60 ps at the slow corner.
+     - none
+     - No change.
+     - sign-off clock-pin slew at the typical corner
+   * - R33
+     - OCV on the added clock path. The chains add up to 1.1 ns (fast) and 2.4 ns (slow) of non-common path, which costs up to 0.06 ns and 0.12 ns of hold between a padded and an unpadded branch under the 5% derates.
+     - low
+     - No change. The flow and the sign-off apply the same derates, and the skew removed is far larger.
+     - sign-off hold at both corners
+   * - R34
+     - Power. The 558 chain cells of the first version drew about 2.0 mW at the typical corner, and 182 of them stood in front of a clock gate and ran while it was shut. The requirements hold half aperture to 60% of full load.
+     - medium
+     - Fixed: a gated branch is padded below its gate, so its chain stops with the gate. The power ratios and the full-load figure are measured on the release database.
+     - power_ratios.py
+   * - R35
+     - The ECO's later edits. eco_clocks.tcl splits only clkbuf drivers, and a chain's last cell has one load, so no chain is split. The ECO repairs hold at three corners, SCD pins included.
+     - low
+     - No change.
+     - clock_latency.py and delay_cells.py on the final database; sign-off hold at every corner
+   * - R36
+     - The estimate against the routed wires. With the signal wire for clocks, a tree balanced to 0.45 ns on the placement estimate spread 0.88 ns on its global routes, and 94 endpoints missed hold there.
+     - medium
+     - Fixed: the estimate takes a clock wire of 0.7 ohm per um, which put each branch within about 0.2 ns of its global route, and the spread on the global routes fell to 0.57 ns. Hold is repaired once after the balance without margin, and the ECO repairs the rest on the sign-off extraction.
+     - clock_latency.py on the final database with the sign-off extraction; delay_cells.py; sign-off hold at every corner
+   * - R37
+     - The plan's spread. The architecture plans the spread over register and SRAM clock pins within 0.5 ns, while the change puts the SRAM pins 0.9 ns ahead on purpose, and the out_clk divider is kept early but is not an offset register.
+     - medium
+     - clock_latency.py judges the registers against 0.5 ns, with the offset registers, the divider and the SRAM pins apart, and prints the spread over every pin beside it. The specification gives the aim as two figures.
+     - clock_latency.py in make signoff
+   * - R38
+     - Flow checks. The balance printed its spread but never failed.
+     - low
+     - Fixed: the clock-tree stage stops when the registers spread more than 0.8 ns at the slow corner after the balance. The unused root-buffer trial is not part of the change.
+     - the Clock balance lines of the clock-tree log

@@ -155,14 +155,14 @@ RM_IHPSG13_1P_512x64_c2_bm_bist  6.50 ns        6.33 to 6.53   0.30 ns         1
 RM_IHPSG13_1P_256x16_c2_bm_bist  5.09 ns        4.91 to 5.13   0.30 ns         2.79 ns
 ================================ ============== ============== =============== ==========
 
-The table span covers clock edges from 0.008 to 0.35 ns. The margin is left for the wire and for skew between A_CLK and the register clock, and the 1.31 ns of the line buffer is why its register must sit within about 100 um of the pins. On the input side the slow view gives setups of 0.45 ns on A_MEN, 0.43 ns on A_WEN and -0.59 ns on A_ADDR, which registered inputs meet easily. Hold on the inputs is large, up to 1.02 ns on A_DIN and 0.94 ns on A_ADDR at the slow corner and 0.42 ns at the fast corner, so every SRAM input gets hold delay cells (sg13g2_dlygate4sd3_1 gives about 0.61 ns at the slow corner). These are counted in the size estimate. The kit's fast SRAM views are characterized at 1.32 V and -55 C, and they are used at the fast corner.
+The table span covers clock edges from 0.008 to 0.35 ns. The margin is left for the wire and for skew between A_CLK and the register clock, and the 1.31 ns of the line buffer is why its register must sit within about 100 um of the pins. On the input side the slow view gives setups of 0.45 ns on A_MEN, 0.43 ns on A_WEN and -0.59 ns on A_ADDR, which registered inputs meet easily. Hold on the inputs is large, up to 1.02 ns on A_DIN and 0.94 ns on A_ADDR at the slow corner and 0.42 ns at the fast corner. The first plan gave every SRAM input a hold delay cell (sg13g2_dlygate4sd3_1 gives about 0.61 ns at the slow corner), and these were counted in the size estimate. The clock tree now aims each SRAM clock pin ahead of the registers instead (Clock tree), so that only the few inputs left short get a cell, and the read data gain the same time. The kit's fast SRAM views are characterized at 1.32 V and -55 C, and they are used at the fast corner.
 
 Accumulator and root gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 26-bit accumulate is a one-cycle loop with 8.695 - 0.26 = 8.435 ns. With the scan flop at the slow corner (clock to Q 0.41 ns, setup 0.35 ns) and the 5% late derate, the adder and its load multiplexer have (8.435 - 0.35) / 1.05 - 0.41 = 7.29 ns. A trial synthesis of the accumulate alone (yosys and abc against the slow library, timed in OpenSTA without wires and with non-scan flops) reached the flop at 5.16 ns with 3.05 ns of slack, so the loop keeps well over 2 ns for wires and scan.
 
-Each core_clk root gate (sg13g2_slgcp_1, GATE setup 0.17 to 0.20 ns at the slow corner) takes its enable from a register placed beside it and loaded one cycle early by the sequencer. The enable path is one flop and a short wire, whatever the distance from the sequencer.
+Each core_clk root gate (sg13g2_slgcp_1, GATE setup 0.17 to 0.20 ns at the slow corner) takes its enable from a register placed beside it and loaded one cycle early by the sequencer. The enable path is one flop and a short wire, whatever the distance from the sequencer. With the tree balanced (Clock tree), the enable register is clocked with the other registers, up to about 2.8 ns after its gate's clock pin, so the enable path keeps one cycle less that skew, more than 4 ns at the slow corner.
 
 Output bus
 ~~~~~~~~~~
@@ -226,6 +226,15 @@ Power
 -----
 
 Clock gating is hierarchical. The root gates are one per element pair (u_cg_band_0 to u_cg_band_3, covering its demodulators, decimators, lanes, history and line-buffer ports and both SRAM clocks), one for the reference store (u_cg_ref), one for the NCO and tap scheduler (u_cg_front), one for the phase estimator, stream and output data (u_cg_comb), one for MBIST (u_cg_mbist), and the capture gate in the adc_clk domain. Below the root gates, register groups that share an enable get their own gates. Every gate is an sg13g2_slgcp_1 behind the clock_gate wrapper, with scan_en on SCE. At least 90% of the flops sit behind a gate. The sequencer, the register file, the FIFO read side, the out_clk divider, the root gate enable registers, the ring port and fire detection run on ungated clocks, so their register groups are gated wherever they share an enable.
+
+Clock tree
+~~~~~~~~~~
+
+The tree of each gated branch is built on its own, so a branch behind two gates ends later than an ungated one: the first trees spread core_clk's latency from 1.9 to 5.2 ns, and hold needed about 2,400 delay cells. After the tree is built, the latency of every core_clk register and SRAM clock pin is estimated at the slow and fast corners, and every branch that ends early gets a chain of delay cells at its own root, as high in the tree as its sinks allow. A branch behind a clock gate is padded below the gate, so that the chain stops with the gate. The chain of each branch is sized for the fast corner, where hold binds, and never past the slow corner's target. The branches then end within a planned 0.5 ns of each other at the slow corner.
+
+Two groups are aimed apart on purpose. The SRAM clock pins are aimed 0.90 ns ahead of the registers at the slow corner and 0.40 ns at the fast corner, which covers most of their input hold without cells and gives the read path the same time. The output bus registers and the out_clk register stay on the short branch of the tree, because out_clk is forwarded with the data and both are timed at the pins ([[timing.offset]] in the sign-off configuration).
+
+The latency estimate uses a clock wire of 0.7 ohm and 0.193 fF per um, since clock nets run long on Metal4 and Metal5 with few cuts. With the mean signal wire the long branches read 0.5 to 0.9 ns slower than their global routes, and a tree balanced on that estimate spread 0.95 ns once routed.
 
 Activity for power comes from three bench runs:
 

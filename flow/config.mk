@@ -75,8 +75,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/cts_repair.tcl
 export TIMING_SDC = $(PROJECT)/constraints/flow.sdc
 # Routed nets that leave a street between SRAMs run longer than their guides, so setup, slew and capacitance are
-# repaired with margin.
-export HOLD_SLACK_MARGIN = 0.08
+# repaired with margin. Hold is repaired without one: with the branches balanced the estimate leaves few near misses,
+# and the ECO repairs the rest on the sign-off extraction, with each cell at its loads.
+export HOLD_SLACK_MARGIN = 0.0
 export SETUP_SLACK_MARGIN = 0.25
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -3,7 +3,7 @@ signoff-7: a clean make signoff of b2646c1
 
 One ``make signoff NUM_CORES=8`` ran in a clean clone of 389a798 with an empty build folder and an empty HOME. During synthesis the clone was fast-forwarded to b2646c1, which changes only signoff/pending (the electrical row is dropped) and the record of signoff-6. No flow stage reads either file, and the sign-off command read the pending list at its end, so the run is that of b2646c1. It carries the ECO lookup fix of 389a798 (eco-1d in :doc:`eco-1`) on the design of signoff-6. The run took 2 h 49 min: synthesis to the routed and filled database 62 min (detailed route 48), ECO 43 min in two rounds, ECO GDS 11 min, the sign-off command 50 min (DRC 49.5 min, LVS 23.6 min), with the project's scripts beside it.
 
-The routed database before the ECO is bit for bit the one of signoff-6 (md5 e511497f of lanes4/6_final.odb in both), since no stage before the ECO changed. The ECO's first round upsized the reference SRAM's three BIST address drivers (place13247, place13248 and place13250, buf_2 to buf_8) and the two a21oi_1 drivers of line buffer 1's address from the extraction, then placed 277 hold cells at their loads and rerouted 364 nets. The second round found one register over its limit by the first round's extraction, added 21 hold cells and rerouted 34 nets.
+The routed database before the ECO is bit for bit the one of signoff-6 (md5 e511497f of lanes4/6_final.odb in both), since no stage before the ECO changed. The ECO's first round upsized six drivers from the extraction: the reference SRAM's three BIST address drivers (place13247, place13248 and place13250, buf_2 to buf_8), the two a21oi_1 drivers of line buffer 1's address, and the tap address register u_core.u_taps.tap_line_addr[4] (sdfrbpq_1 to sdfrbpq_2, 1.10 times its limit). It then placed 277 hold cells at their loads and rerouted 364 nets. The second round found one register over its limit by the first round's extraction, added 21 hold cells and rerouted 34 nets.
 
 Verdict: ``SIGNOFF OPEN lomond_pcp (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record``.
 
