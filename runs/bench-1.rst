@@ -47,4 +47,4 @@ simulated time   about 7.6 ms               about 9.7 ms
 
 The test step of .ci/run on a clean clone of 847ba19 (``signoff run --only lock,design,bench,coverage,mutants``) read the same figures, with the same four survivors.
 
-Left open: the P_FLIP part of the abort guard is one cycle wide and no run lands in it. The restart and CAP_RST aims rest on latencies that the bench measures, so a change in them would cost those runs their reach, not make them fail. The MBIST bound is a lower bound with about 0.8 us of margin. The combined sample's negative and Q saturation (stream_engine.sv:341, 346 and 348), a zero cross product (phase_estimator.sv:364 and 423), a P_DRAIN that waits, the drop counters' saturation and a pending MBIST start that lapses when MBIST_EN is cleared are not reached by any run.
+Left open: the P_FLIP part of the abort guard is one cycle wide and no run lands in it. The restart and CAP_RST aims rest on latencies that the bench measures, so a change in them would cost those runs their reach, not make them fail. The MBIST bound is a lower bound with about 0.8 us of margin. The combined sample's negative and Q saturation (stream_engine.sv:341, 346 and 348), a zero cross product (phase_estimator.sv:364 and 423), a P_DRAIN that waits and the drop counters' saturation are not reached by any run. A pending MBIST start that lapses when MBIST_EN is cleared is not reached by the top-level bench, and since dd1a517 the unit bench tests/unit/mbist_engine_tb.sv reaches it and checks what the interface now states (BUSY falls, DONE stays 0, no SRAM is touched). A stream start in the last emit cycle of a frame, which drops that frame's done pulse inside the stream engine, is reached only by tests/unit/stream_engine_tb.sv, where it fails as a listed miss (tests/unit/misses.txt): the frame leaves whole but is counted once for two. The sequencer starts two streams at least 21,417 cycles apart (sequencer_tb measured 21,969) and a frame lasts 10,945 cycles, so the chip does not reach that case from its pins.

@@ -6,11 +6,15 @@ Lomond-PCP is an eight-element coded-excitation pulse-compression processor for 
 
 The picture shows the final chip of signoff-7 after its ECO, drawn by scripts/layout_image.py from the final DEF: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, the reference SRAM on the west floor, and the filled core. doc/images/lomond_pcp_placed.png shows the floor before the clock tree, with the standard cells visible.
 
-**Sign-off status: SIGNOFF OPEN, with only the tool row open.** The latest whole run is signoff-7: one `make signoff` from a clean checkout (empty build folder, empty HOME) of 389a798, fast-forwarded during synthesis to b2646c1, which changes only the pending list and a run record (runs/signoff-7.rst). It runs from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts. Its verdict is `SIGNOFF OPEN lomond_pcp (not signed off): 28 passed; open: routing`, and the one open item is `lomond_pcp:routing:top_layer`, the tool row below. Setup, hold, slew, capacitance, clock-pin slew, port skew, crossings, IR, DRC, LVS and antennas are met, and every project script passes. The design is therefore not signed off in the command's sense (only SIGNOFF PASS is), and the tool row stays open with its stand-in. Commits after b2646c1 change only the bench, its cases and the records (runs/bench-1.rst), so the chip is that of signoff-7, but its bench figures are not those of a whole run. Release 1.0 (7079a2e, runs/release-1.0.rst) is unchanged.
+**Sign-off status: SIGNOFF OPEN, with only the tool row open.** The latest release is 1.1 (f236162, runs/release-1.1.rst): one `make signoff NUM_CORES=8` in a fresh clone at the release commit with an empty build folder and an empty HOME, from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts, then `signoff run --release` on the same database. The make target's verdict is `SIGNOFF OPEN lomond_pcp (not signed off): 28 passed; open: routing`, and the release bars read `SIGNOFF FAIL lomond_pcp (not signed off): 29 passed; failed: routing`. The one open item is `lomond_pcp:routing:top_layer`, the tool row below. Setup, hold, slew, capacitance, clock-pin slew, port skew, crossings, IR, DRC, LVS and antennas are met, and every project script passes. The design is therefore not signed off in the command's sense (only SIGNOFF PASS is), and the tool row stays open with its stand-in. Release 1.1 is the chip of signoff-7, whose routed database it rebuilt bit for bit. Release 1.0 (7079a2e, runs/release-1.0.rst) is unchanged.
+
+## Release 1.1
+
+Release 1.1 is commit f236162. Its release run is recorded in runs/release-1.1.rst, with every target beside signoff-7's. No figure of the chip moved. Coverage and mutants are the bench-1 figures, now from a whole run. Commits after f236162 add the unit benches to CI, state two behaviours at the pins in doc/interface.rst, correct the planned size, and change the clock tree (flow/clock_balance.tcl).
 
 ## Targets
 
-Figures from the sign-off command are marked "sign-off"; the others come from the project's own scripts in `scripts/signoff/`, run by `make signoff` on the same database. Every figure is from signoff-7 (b2646c1, runs/signoff-7.rst) unless another run is named.
+Figures from the sign-off command are marked "sign-off"; the others come from the project's own scripts in `scripts/signoff/`, run by `make signoff` on the same database. Every figure is from release-1.1 (f236162, runs/release-1.1.rst) unless another run is named.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -33,8 +37,8 @@ Figures from the sign-off command are marked "sign-off"; the others come from th
 | Idle and half-aperture standard-cell power | 15% and 60% of full load | 5.8% and 59.0%: 53.70, 31.70 and 3.09 mW at typical (power_ratios.py) | closed |
 | SRAM enables when idle; no unknown control output after reset | none | none (sram_idle.py, reset_x.py) | closed |
 | Scan shift through every chain | every chain exact | ten chains exact (scan_shift.py) | closed |
-| Instances | about 32,000 (ceiling 64,000) | 46,173 logic cells (sign-off); 46,224 synthesized cells without ABC's buffers | open against the plan's estimate |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 96.9%; 86.7% and 80%, 8 survivors (sign-off). With the runs that 847ba19 adds for those survivors, 98.8% and 98.2%; 93.3% and 90%, the 4 survivors left argued unobservable at the pins (bench-1, runs/bench-1.rst) | closed |
+| Instances | about 46,400 logic cells at LANES = 4, corrected from the first estimate of 32,000 (ceiling 64,000) | 46,173 logic cells (sign-off); 46,224 synthesized cells without ABC's buffers, against 46,422 in synth-1 | closed |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 98.2%; 93.3% and 90% (sign-off); the 4 survivors argued unobservable at the pins (runs/bench-1.rst) | closed |
 
 The half-aperture ratio passes since the phase estimator's CORDIC and sum registers and the stream engine sit behind local clock gates (runs/power-2.rst, the one RTL change after freeze, reviewed as design review R20 to R24). The ECO runs in two rounds, the second from the first's own extraction. It upsizes every driver that the extraction finds over a slew or capacitance limit before its repair, puts each hold cell at its loads so that no weak delay cell drives a wire round the SRAM column's end, and buffers slow register clock pins (runs/eco-1.rst). Runs are recorded in `runs/index.rst`.
 
