@@ -6,7 +6,38 @@ Lomond-PCP is an eight-element coded-excitation pulse-compression processor for 
 
 The picture shows the final chip of signoff-7 after its ECO, drawn by scripts/layout_image.py from the final DEF: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, the reference SRAM on the west floor, and the filled core. doc/images/lomond_pcp_placed.png shows the floor before the clock tree, with the standard cells visible.
 
-**Sign-off status: SIGNOFF OPEN, with only the tool row open.** The latest release is 1.1 (f236162, runs/release-1.1.rst): one `make signoff NUM_CORES=8` in a fresh clone at the release commit with an empty build folder and an empty HOME, from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts, then `signoff run --release` on the same database. The make target's verdict is `SIGNOFF OPEN lomond_pcp (not signed off): 28 passed; open: routing`, and the release bars read `SIGNOFF FAIL lomond_pcp (not signed off): 29 passed; failed: routing`. The one open item is `lomond_pcp:routing:top_layer`, the tool row below. Setup, hold, slew, capacitance, clock-pin slew, port skew, crossings, IR, DRC, LVS and antennas are met, and every project script passes. The design is therefore not signed off in the command's sense (only SIGNOFF PASS is), and the tool row stays open with its stand-in. Release 1.1 is the chip of signoff-7, whose routed database it rebuilt bit for bit. Release 1.0 (7079a2e, runs/release-1.0.rst) is unchanged.
+**Sign-off status: SIGNOFF OPEN, with only the tool row open, for release 1.1.** Release 1.2 (a75b007, below) changed the clock tree and fails the electrical check on one pin, so the chip with only the tool row open remains that of release 1.1 (f236162, runs/release-1.1.rst): one `make signoff NUM_CORES=8` in a fresh clone at the release commit with an empty build folder and an empty HOME, from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts, then `signoff run --release` on the same database. The make target's verdict is `SIGNOFF OPEN lomond_pcp (not signed off): 28 passed; open: routing`, and the release bars read `SIGNOFF FAIL lomond_pcp (not signed off): 29 passed; failed: routing`. The one open item is `lomond_pcp:routing:top_layer`, the tool row below. Setup, hold, slew, capacitance, clock-pin slew, port skew, crossings, IR, DRC, LVS and antennas are met, and every project script passes. The design is therefore not signed off in the command's sense (only SIGNOFF PASS is), and the tool row stays open with its stand-in. Release 1.1 is the chip of signoff-7, whose routed database it rebuilt bit for bit. Release 1.0 (7079a2e, runs/release-1.0.rst) is unchanged. runs/signoff.csv holds the figures of release 1.2's run, the latest.
+
+## Release 1.2
+
+Release 1.2 is commit a75b007: the core_clk tree balanced across its gates (flow/clock_balance.tcl, the Clock tree section of doc/specification.rst, design review R25 to R38), with no change to the RTL, the constraints or the limits. Its release run, one `make signoff NUM_CORES=8` in a fresh clone at a75b007 with an empty build folder and an empty HOME and then `signoff run --release` on the same database, is recorded in runs/release-1.2.rst. It is not an improvement on release 1.1 in the sign-off command's terms: both verdicts fail on one capacitance pin besides the tool row, `SIGNOFF FAIL lomond_pcp (not signed off): 27 passed; failed: electrical; open: routing` from the make target and `27 passed; failed: routing, electrical, record` from the release bars (record fails on the excepted endpoints, which moved with the netlist). The pin is the output of an ECO hold cell, hold20004 (sg13g2_dlygate4sd3_1), which drives 311.2 fF at the slow corner against its limit of 300 fF, on the net of u_core.u_taps.tap_line_addr[6] where it runs to two bands. A delay cell has no larger size for the ECO to swap in, so that check stays failed until the ECO splits such a net, and release 1.1 remains the chip with only the tool row open.
+
+<img src="doc/images/clock_tree.png" width="320" alt="core_clk tree of release 1.2">
+
+The picture, drawn by scripts/clock_tree_image.py from the final database, shows core_clk's tree as straight lines from each clock cell to the clock cells it drives: tree buffers blue, the balance's delay cells red, gates green, register and SRAM clock pins grey.
+
+Each target of the clock-tree work beside release 1.1's figure (runs/release-1.2.rst):
+
+| Target | Limit | release-1.1 (f236162) | release-1.2 (a75b007) | Status |
+|---|---|---|---|---|
+| core_clk latency spread, slow, func | 0.5 ns over register and SRAM clock pins | 2.558 ns | 0.966 ns over the registers (clock_latency.py); 2.365 ns with the SRAM pins, which are aimed ahead on purpose | missed |
+| Hold cells of the flow's repair and the ECO | 600, a quarter of 2,403 | 2,413 (2,115 + 298) | 1,119 (94 + 1,025) (delay_cells.py) | missed |
+| Hold, every corner and mode | >= 0 | +0.094 ns | +0.088 ns (sign-off) | met |
+| Setup before the ECO, func and mbist | >= 0 | -0.279 ns | +0.338 ns | met |
+| Cells the ECO adds | a few dozen | 298 hold, 24 scan, 53 output | 1,025 hold, 24 scan, 50 output | missed |
+| Full-load standard-cell power | at most 53.70 mW | 53.70 mW | 54.31 mW, clock 23.33 mW (power_ratios.py) | missed |
+| Idle/full, half/full | 0.15, 0.60 | 0.058, 0.590 | 0.063, 0.593 | met |
+| No regression | OPEN with only the tool row, scripts pass | met | electrical fails on one pin; the other project scripts pass; clock-pin slew 88.7 ps, port skew 0.407 ns, capture 0.386 ns | missed |
+
+The flow's hold cells fell from 2,115 to 94 and setup before the ECO is met, but the sign-off extraction puts the branches of bands 0 and 1 about 0.5 ns ahead of the others, where the placement estimate with its fitted clock wire put them together. The ECO then placed 1,025 hold cells for the 1,228 endpoints under its 0.10 ns margin, most of them the converter FIFO entries (adc_clk is not balanced) and the band registers into the phase estimator. Three trees were judged (the stock one, a root buffer beside each root gate, and this one), and the misses stay listed with these figures and causes.
+
+The core_clk latency by branch at the slow corner in func, from clock_latency.py on the final database (excerpt):
+
+    root gate              local gate                                       count     min    mean     max  spread
+    u_core.u_cg_band_1     u_core.u_band_1.u_ddc.u_cg_capture                  55   3.668   3.679   3.691   0.023
+    u_core.u_cg_band_0     u_core.u_band_0.u_cg_sum                            54   3.783   3.786   3.789   0.006
+    u_core.u_cg_comb       u_core.u_phase.g_band[2].u_cg_band                 128   4.178   4.206   4.232   0.054
+    u_core.u_cg_band_3     u_core.u_band_3.u_cg_line                           11   4.357   4.358   4.360   0.003
 
 ## Release 1.1
 
