@@ -28,6 +28,26 @@ read_spef -corner fast $::env(FAST_SPEF)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# delay cells over their limit on the extraction
+# A delay cell cannot be sized up, and the repair below sizes drivers by its own estimate of the wire, so it left
+# hold20004 at 275 fF on the first round's extraction and 311 fF against 300 at sign-off (release 1.2). Each delay
+# cell over its limit less CAP_MARGIN is split by groups of loads or followed by a buffer once the repair has started.
+source flow/eco_loads.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set delay_limits [delay_cell_limits [concat $::env(SLOW_LIBS) $::env(TYP_LIBS) $::env(FAST_LIBS)]]
+set delay_share [expr {1 - $::env(CAP_MARGIN) / 100.0}]
+# loads further apart than a street's width, or in two bands, get a delay cell each
+set delay_reach [expr {150 * $dbu}]
+set ::delay_cell_serial 0
+write_hold_slacks $::env(HOLD_START) {fast typ slow} 0.3
+set overloaded [delay_cells_over $delay_limits $delay_share {slow typ fast}]
+foreach entry $overloaded {
+  lassign $entry name cap limit
+  puts [format "ECO: delay cell %s drives %.1f fF on the extraction, limit %.1f fF" $name [expr {$cap * 1e15}] \
+    [expr {$limit * 1e15}]]
+}
+
 # repair
 # Cells that the repair adds, resizes or moves lose the wires of their nets, which are then routed again.
 remove_fillers
@@ -39,8 +59,6 @@ source flow/route_layers.tcl
 global_route -start_incremental
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # scan-input delay cells, counted by flow/eco_scan.tcl; each stands halfway along the net that it splits
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set scan_cells 0
 set file [open $::env(SCAN_PLAN)]
 foreach line [split [string trim [read $file]] \n] {
@@ -68,7 +86,7 @@ close $file
 puts "ECO: $scan_cells scan-input delay cells"
 # The functional repair sees the scan inputs held off by case analysis, so it took the scan and output delay cells for
 # plain buffers and sized them down (all 24 scan cells ended as sg13g2_buf_1 in signoff-2).
-set held [get_cells -quiet {scan_hold_* out_*_hold_*}]
+set held [get_cells -quiet {scan_hold_* out_*hold_*}]
 set_dont_touch $held
 puts "ECO: [llength $held] delay cells held from repair"
 source flow/eco_clocks.tcl
@@ -142,6 +160,22 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 unset_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
 
+proc relieve_delay_cells {entries reach round} {
+  set block [ord::get_db_block]
+  set fixed 0
+  foreach entry $entries {
+    set inst [$block findInst [lindex $entry 0]]
+    if {$inst eq "NULL" || ![llength [delay_cell_loads $inst]]} continue
+    if {![split_delay_cell $inst $reach hold_split_${round}_]} {
+      buffer_delay_cell $inst delay_buffer_${round}_
+    }
+    incr fixed
+  }
+  sta::delays_invalid
+  return $fixed
+}
+puts "ECO: [relieve_delay_cells $overloaded $delay_reach $::env(ECO_ROUND)] delay cells split or buffered by the extraction"
+
 # hold cells at their loads
 # The repair puts a hold cell halfway between driver and loads, which on a net between two streets is the far side of
 # an SRAM strip, so the weak delay cell drove the wire round the column's end (571 fF on hold20917 in signoff-4, and
@@ -149,9 +183,17 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
 # net's own driver, as routed before the ECO. Hold is repaired again on the moved cells' delays, and setup last,
 # since a driver that takes the long wire back can miss it (-3.26 ns on a trial that moved them after its last setup
 # repair).
-proc place_hold_cells {before} {
+proc place_hold_cells {before reach round} {
   set moved 0
   set cells [dict create]
+  set split 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} continue
+    incr split [split_delay_cell $inst $reach hold_split_${round}_]
+  }
+  if {$split} {
+    puts "ECO: $split hold cells added for loads in another street or band"
+  }
   for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst [[ord::get_db_block] getInsts] {
       if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} continue
@@ -184,13 +226,20 @@ proc place_hold_cells {before} {
   sta::delays_invalid
   return $moved
 }
+# The hold margin covers the optimism of the last round's estimate of the nets that it changed. On release 1.2's
+# routed database, the second round's estimate against the extraction of its routed result read an optimism of at
+# most 0.127 ns (u_core.u_capture.first_even[12] SCD), 0.003 ns at the 99th percentile and over 0.02 ns at 18 of
+# 13,516 endpoints under 0.3 ns at the fast corner (0.077 ns typical, 0.006 ns slow), so the margin is that worst
+# figure with a guard of 0.023 ns. The first round's estimate was up to 0.198 ns optimistic, which the second round
+# repairs from its own extraction (scripts/eco_hold_margin.py prints both after every ECO).
+set hold_margin 0.15
 for {set round 0} {$round < 3} {incr round} {
-  repair_timing -hold -hold_margin 0.10 -verbose
-  puts "ECO: [place_hold_cells $before] hold cell moves"
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  puts "ECO: [place_hold_cells $before $delay_reach $::env(ECO_ROUND)] hold cell moves"
   report_worst_slack -min -digits 3
 }
-repair_timing -setup -hold -setup_margin 0.15 -hold_margin 0.10 -repair_tns 100 -verbose
-puts "ECO: [place_hold_cells $before] hold cell moves"
+repair_timing -setup -hold -setup_margin 0.15 -hold_margin $hold_margin -repair_tns 100 -verbose
+puts "ECO: [place_hold_cells $before $delay_reach $::env(ECO_ROUND)] hold cell moves"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -200,6 +249,22 @@ set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 unset_dont_use sg13g2_buf_1
 unset_dont_touch $held
+
+# delay cells over their limit on the estimate of the changed nets
+# A cell split or buffered here changes delays after the last repair, so timing is repaired once more.
+set overloaded [delay_cells_over $delay_limits $delay_share {slow typ fast}]
+set relieved [relieve_delay_cells $overloaded $delay_reach $::env(ECO_ROUND)]
+puts "ECO: $relieved delay cells split or buffered by the estimate"
+if {$relieved} {
+  repair_timing -setup -hold -setup_margin 0.15 -hold_margin $hold_margin -repair_tns 100 -verbose
+  puts "ECO: [place_hold_cells $before $delay_reach $::env(ECO_ROUND)] hold cell moves"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+set overloaded [delay_cells_over $delay_limits $delay_share {slow typ fast}]
+if {[llength $overloaded]} {
+  error "ECO: delay cells over their limit less $::env(CAP_MARGIN)% after the repair: [lmap entry $overloaded {lindex $entry 0}]"
+}
 # Cells that the repair left where they were, with every net routed, are locked while the new, resized and moved
 # cells are legalized, so that few nets lose their wires (2,414 on route-2 without the lock, 487 with it).
 proc routed {inst} {
@@ -255,6 +320,7 @@ proc unrouted_nets {} {
 global_route -end_incremental
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+write_hold_slacks $::env(HOLD_SLACKS) {fast typ slow} 0.3
 
 # routing and fill
 set drc_report [file join [file dirname $::env(OUTPUT)] 6_eco_drc.rpt]

@@ -31,13 +31,15 @@ puts "DELAY_CELLS done"
 # each converter chain cell after its port with the brackets replaced (adc_data_3_capture_delay_N). flow/eco_scan.tcl
 # counts the scan-input cells under scan_in_B_hold_N, and flow/eco.tcl inserts them as scan_hold_N. flow/eco_outputs.tcl
 # names each output-bus cell after its port (out_data_3_hold_N, out_framehold_N). OpenROAD's hold repair, in the flow
-# and in the ECO alike, names its cells holdN. flow/clock_balance.tcl pads short clock branches with clkdelay_N,
-# flow/eco_clocks.tcl adds clocksplit_R_N_G and clockfar_R_N, and the clock tree its clkbuf_* and clkloadN buffers.
+# and in the ECO alike, names its cells holdN, and the ECO's copies of a hold cell for another group of loads are
+# hold_split_R_N, with delay_buffer_R_N after a delay cell over its load limit (round R). flow/clock_balance.tcl pads
+# short clock branches with clkdelay_N, flow/eco_clocks.tcl adds clocksplit_R_N_G and clockfar_R_N, and the clock
+# tree its clkbuf_* and clkloadN buffers.
 ORIGINS = (
     ("capture", "converter capture chains", re.compile(r"capture_delay_\d+$")),
     ("scan", "scan inputs", re.compile(r"^(scan_hold_\d+|scan_in_\d+_hold_\d+)$")),
     ("output", "output bus", re.compile(r"^out_(data_\d+_|frame|valid)hold_\d+$")),
-    ("hold", "hold repair", re.compile(r"^hold\d+$")),
+    ("hold", "hold repair", re.compile(r"^(hold\d+|hold_split_\d+_\d+|delay_buffer_\d+_\d+)$")),
     ("balance", "clock branch delays", re.compile(r"^clkdelay_\d+$")),
     ("clock", "clock tree buffers", re.compile(r"^(clkbuf_.*|clkload\d+|clocksplit_\d+_\d+_\d+|clockfar_\d+_\d+)$")),
 )
