@@ -38,9 +38,10 @@ PLACE_SETTINGS = PLACE_DENSITY=$(PLACE_DENSITY) GPL_TIMING_DRIVEN=$(GPL_TIMING_D
 
 CTS_SETTINGS = CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) \
 	SKIP_CTS_REPAIR_TIMING=$(SKIP_CTS_REPAIR_TIMING) SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
-	CORNERS="$(CORNERS)"
+	CLOCK_BALANCE=$(CLOCK_BALANCE) CORNERS="$(CORNERS)"
 GRT_SETTINGS = SKIP_ANTENNA_REPAIR=$(SKIP_ANTENNA_REPAIR) SKIP_INCREMENTAL_REPAIR=$(SKIP_INCREMENTAL_REPAIR) SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) \
-	HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+	HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	CLOCK_BALANCE=$(CLOCK_BALANCE)
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 CHIP_GDS = $(RESULTS)/6_chip.gds
@@ -132,12 +133,14 @@ gds: final
 # A second round repairs the first's routed database from its own extraction.
 ECO_PARASITICS = $(WORK)/eco_parasitics/$(VARIANT)
 ECO_FIRST = $(WORK)/results/ihp-sg13g2/lomond_pcp/$(VARIANT)_eco1
-ECO_SETTINGS = SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+ECO_CHECK = $(WORK)/results/ihp-sg13g2/lomond_pcp/$(VARIANT)_eco2
+ECO_SETTINGS = SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" CAP_MARGIN=$(CAP_MARGIN) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 eco: final
-	mkdir -p $(ECO_RESULTS) $(ECO_FIRST)
+	mkdir -p $(ECO_RESULTS) $(ECO_FIRST) $(ECO_CHECK)
 	$(STAGE) eco --after final --output $(ECO_RESULTS)/6_1_fill.odb \
-		--files flow/eco_outputs.tcl flow/eco_scan.tcl flow/eco.tcl flow/eco_clocks.tcl flow/route_layers.tcl flow/set_rc.tcl -- \
+		--files flow/eco_outputs.tcl flow/eco_scan.tcl flow/eco.tcl flow/eco_clocks.tcl flow/eco_loads.tcl flow/eco_check.tcl \
+		flow/route_layers.tcl flow/set_rc.tcl scripts/eco_hold_margin.py --settings CAP_MARGIN=$(CAP_MARGIN) CLOCK_BALANCE=$(CLOCK_BALANCE) -- \
 		sh -c 'signoff run signoff/lomond_pcp.toml --only parasitics -D eco=$(VARIANT) --out $(ECO_PARASITICS) \
 			> $(LOGS)/6_eco_parasitics.log 2>&1 && \
 		DATABASE=$(RESULTS)/6_final.odb SPEF=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef FAST_LIBS="$(FAST_LIBS)" \
@@ -146,7 +149,8 @@ eco: final
 			OUTPUT=$(ECO_RESULTS)/6_0_scan_plan.txt $(OPENROAD) flow/eco_scan.tcl > $(LOGS)/6_eco_scan.log 2>&1 && \
 		ECO_ROUND=1 DATABASE=$(ECO_RESULTS)/6_0_outputs.odb SCAN_PLAN=$(ECO_RESULTS)/6_0_scan_plan.txt \
 			SLOW_SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef TYP_SPEF=$(ECO_PARASITICS)/parasitics/typ_1p20V_25C.spef \
-			FAST_SPEF=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) \
+			FAST_SPEF=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) HOLD_SLACKS=$(ECO_FIRST)/6_hold_estimate.txt \
+			HOLD_START=$(ECO_FIRST)/6_hold_start.txt \
 			OUTPUT=$(ECO_FIRST)/6_final.odb $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 && \
 		signoff run signoff/lomond_pcp.toml --only parasitics -D eco=$(VARIANT)_eco1 --out $(ECO_PARASITICS)_eco1 \
 			> $(LOGS)/6_eco2_parasitics.log 2>&1 && \
@@ -154,11 +158,23 @@ eco: final
 		ECO_ROUND=2 DATABASE=$(ECO_FIRST)/6_final.odb SCAN_PLAN=$(ECO_FIRST)/no_scan_plan.txt \
 			SLOW_SPEF=$(ECO_PARASITICS)_eco1/parasitics/slow_1p08V_125C.spef \
 			TYP_SPEF=$(ECO_PARASITICS)_eco1/parasitics/typ_1p20V_25C.spef \
-			FAST_SPEF=$(ECO_PARASITICS)_eco1/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) \
+			FAST_SPEF=$(ECO_PARASITICS)_eco1/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) HOLD_SLACKS=$(ECO_RESULTS)/6_hold_estimate.txt \
+			HOLD_START=$(ECO_RESULTS)/6_hold_start.txt \
 			OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco2.log 2>&1 && \
+		cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_CHECK)/6_final.odb && \
+		signoff run signoff/lomond_pcp.toml --only parasitics -D eco=$(VARIANT)_eco2 --out $(ECO_PARASITICS)_eco2 \
+			> $(LOGS)/6_eco_check_parasitics.log 2>&1 && \
+		DATABASE=$(ECO_CHECK)/6_final.odb SLOW_SPEF=$(ECO_PARASITICS)_eco2/parasitics/slow_1p08V_125C.spef \
+			TYP_SPEF=$(ECO_PARASITICS)_eco2/parasitics/typ_1p20V_25C.spef \
+			FAST_SPEF=$(ECO_PARASITICS)_eco2/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) \
+			HOLD_SLACKS=$(ECO_CHECK)/6_hold_extracted.txt $(OPENROAD) flow/eco_check.tcl > $(LOGS)/6_eco_check.log 2>&1 && \
+		$(PYTHON) scripts/eco_hold_margin.py --estimate $(ECO_FIRST)/6_hold_estimate.txt \
+			--extracted $(ECO_RESULTS)/6_hold_start.txt --label "round 1" --estimate $(ECO_RESULTS)/6_hold_estimate.txt \
+			--extracted $(ECO_CHECK)/6_hold_extracted.txt --label "round 2" --margin 0.15 > $(LOGS)/6_eco_margin.log 2>&1 && \
 		cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc' || { tail -20 $(LOGS)/6_eco*.log; exit 1; }
 	grep -h "^Output\|^Scan\|^ECO\|^Clocks\|^worst" $(LOGS)/6_eco_outputs.log $(LOGS)/6_eco_scan.log $(LOGS)/6_eco.log \
-		$(LOGS)/6_eco2.log
+		$(LOGS)/6_eco2.log $(LOGS)/6_eco_check.log
+	cat $(LOGS)/6_eco_margin.log
 
 eco-gds: eco
 	$(STAGE) eco-gds --after eco --output $(ECO_RESULTS)/6_chip.gds --files flow/fill.py -- sh -c '$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \

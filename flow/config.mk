@@ -71,13 +71,16 @@ export ENABLE_DPO = 0
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+# With CLOCK_BALANCE other than 1 the tree stays as the tree builder makes it, and hold is repaired with the stock tree's
+# margin.
+export CLOCK_BALANCE ?= 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/cts_repair.tcl
 export TIMING_SDC = $(PROJECT)/constraints/flow.sdc
 # Routed nets that leave a street between SRAMs run longer than their guides, so setup, slew and capacitance are
-# repaired with margin. Hold is repaired without one: with the branches balanced the estimate leaves few near misses,
-# and the ECO repairs the rest on the sign-off extraction, with each cell at its loads.
-export HOLD_SLACK_MARGIN = 0.0
+# repaired with margin. Hold on the balanced tree is repaired without one: the estimate leaves few near misses, and
+# the ECO repairs the rest on the sign-off extraction, with each cell at its loads. The stock tree takes 0.08 ns.
+export HOLD_SLACK_MARGIN = $(if $(filter 1,$(CLOCK_BALANCE)),0.0,0.08)
 export SETUP_SLACK_MARGIN = 0.25
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

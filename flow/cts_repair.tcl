@@ -9,11 +9,10 @@ set_false_path -hold -to [get_ports {out_data[*] out_frame out_valid}]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 detailed_placement
 
-# Clock nets run long on Metal4 and Metal5 with few cuts, so the mean signal wire of flow/set_rc.tcl made the long
-# branches of the tree 0.5 to 0.9 ns too slow against their global routes. This value put each branch within about
-# 0.15 ns of its global route on the balanced tree, so that the balance below holds once the nets are routed.
-set_wire_rc -clock -resistance 0.7E-03 -capacitance 1.93E-04
-source [file join [file dirname [info script]] clock_balance.tcl]
+# branch balance, only when CLOCK_BALANCE is 1
+if {$::env(CLOCK_BALANCE) eq "1"} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+}
 estimate_parasitics -placement
 
 # converter capture delays

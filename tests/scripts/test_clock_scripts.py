@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -21,11 +22,44 @@ EXPECTED = [
     ("cells_stopped_early", "delay_cells", ["--limit", "4"], "FAIL", "none"),
 ]
 
+# case and whether the balance's spread check stops the clock tree stage with FLW 712
+BALANCE = [
+    ("balance_spread_ok", False),
+    ("balance_spread_wide", True),
+    ("balance_sram_apart", False),
+]
+
+
+def check_balance(case, stops, script):
+    command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
+               str(ROOT / "tests/scripts/clock_balance_spread.tcl")]
+    environment = {**os.environ, "BALANCE_SCRIPT": str(script), "BALANCE_CASE": str(CASES / case / "latency.csv")}
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60, env=environment)
+    lines = (result.stdout + result.stderr).splitlines()
+    errors = [line for line in lines if line.startswith("[ERROR FLW-0712]")]
+    passed = "spread check passed" in lines
+    if stops:
+        good = bool(errors) and not passed and result.returncode != 0
+        seen = errors[0] if errors else "no FLW-0712"
+    else:
+        good = not errors and passed and result.returncode == 0
+        seen = "passed" if passed else "no pass"
+    expected = "FLW-0712" if stops else "a pass"
+    if good:
+        print(f"{case}: {seen}, exit {result.returncode}, as expected")
+    else:
+        print(f"{case}: expected {expected}, got {seen} and exit {result.returncode}")
+        print("\n".join(lines[-15:]))
+    return good
+
 
 def main():
-    parser = argparse.ArgumentParser(description="verdicts of the clock latency and delay cell scripts on crafted logs")
+    parser = argparse.ArgumentParser(description="verdicts of the clock latency and delay cell scripts on crafted logs, "
+                                                 "and of the clock balance's spread stop on crafted latencies")
     parser.add_argument("--work", default=str(ROOT / "build/scripts/clock_scripts_test"))
-    work = Path(parser.parse_args().work)
+    parser.add_argument("--balance-script", default=str(ROOT / "flow/clock_balance.tcl"))
+    arguments = parser.parse_args()
+    work = Path(arguments.work)
     failures = 0
     for case, script, options, verdict, figure in EXPECTED:
         command = [sys.executable, str(ROOT / f"scripts/signoff/{script}.py"), "--replay", str(CASES / case),
@@ -44,7 +78,11 @@ def main():
             print(f"{case}: expected CHECK {script} {verdict} {figure} and exit {code}, got "
                   f"{checks[-1] if checks else 'no verdict'} and exit {result.returncode}")
             print("\n".join((result.stdout + result.stderr).splitlines()[-15:]))
-    print(f"{len(EXPECTED) - failures} of {len(EXPECTED)} cases as expected")
+    for case, stops in BALANCE:
+        if not check_balance(case, stops, arguments.balance_script):
+            failures += 1
+    total = len(EXPECTED) + len(BALANCE)
+    print(f"{total - failures} of {total} cases as expected")
     return 1 if failures else 0
 
 
