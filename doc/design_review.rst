@@ -250,3 +250,73 @@ The stock tree builds each gated branch on its own, so core_clk's latency spread
      - low
      - Fixed: the clock-tree stage stops when the registers spread more than 0.8 ns at the slow corner after the balance. The unused root-buffer trial is not part of the change.
      - the Clock balance lines of the clock-tree log
+
+ECO load limits and the balanced adc_clk tree
+---------------------------------------------
+
+Release 1.2 failed electrical on one ECO hold cell (hold20004 drove 311.2 fF against 300 fF on a net into two bands). The change splits every new ECO hold cell by street and band, splits or buffers each delay cell over its limit less CAP_MARGIN, stops the ECO by name when one is still over, checks the result on a sign-off extraction (flow/eco_check.tcl) and raises the ECO's hold margin to 0.15 ns. On the tree it balances adc_clk as well as core_clk, shrinks the leaf buffers, gives the trunk nets a wide rule routed on Metal4 and Metal5, and refits the clock wire. The change was reviewed from the change and its development figures alone, and no flow was run for the review. The ECO part was run once by hand on release 1.2's routed database with a hold margin of 0.10 ns and without the clock layer range. The tree part was run to global routing on a development build (the variant named final). Neither the ECO on the new tree, nor the 0.15 ns margin, nor a build with CLOCK_BALANCE at 0 has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R39
+     - The ECO's hold margin. The 0.15 ns comes from one run at 0.10 ns on release 1.2's tree, and its worst endpoint (u_core.u_capture.first_even[12]) sits on the adc_clk half-word branch that this change now pads. The margin and the clock layer range reach the release run untried. eco_hold_margin.py prints the optimism but never compares it with the margin, so a larger optimism passes the stage unnoticed.
+     - medium
+     - Partly fixed. eco_hold_margin.py now takes the margin and prints whether each corner's worst optimism lies within it, and the release run's 6_eco_margin.log is read in its record. The figure stays as measured on release 1.2's tree.
+     - 6_eco_margin.log of the release run judged against the margin; sign-off hold at every corner
+   * - R40
+     - A split that leaves the largest group over the limit. relieve_delay_cells keeps the largest group on the original cell and buffers only when no split was made, so a cell whose own group is over stays over, and the stop after the repair ends the ECO late in the round. Neither round of the development run split or buffered a cell by the extraction or by the estimate, so this path and buffer_delay_cell have never run.
+     - medium
+     - Fixed by the order of passes. A cell still over its limit after a split is single-group at the next pass, so the pass on the estimate after the repair buffers it, and only then does the stop apply. split_delay_cell and buffer_delay_cell were run on release 1.2's routed database with its extraction: hold20004 split (32.7 and 4.1 fF) and hold20003 buffered (74.0 fF).
+     - eco_loads.tcl on release 1.2's routed database with its extraction, where hold20004 must come out split or buffered and under 240 fF
+   * - R41
+     - Delay cells outside the hold repair. delay_cells_over takes every sg13g2_dlygate cell, so the clock tree's clkdelay cells, the capture_delay chains and the held scan and output delay cells can be split or buffered. odb edits pass over dont_touch. A clock delay cell would get a sg13g2_buf_2 or a copy on a new net of signal type, without the trunk rule or the clock layers, and an output delay cell would get a buffer after eco_outputs.tcl has settled the pins.
+     - medium
+     - Fixed in part. A new net takes the signal type and non-default rule of the net that it splits, so a clock delay cell stays on a clock net with its rule. Other delay cells stay in scope, since the limit holds for every delay cell, and none was over the reduced limit in eco-2.
+     - clock_latency.py and delay_cells.py on the ECO database
+   * - R42
+     - Chains that end on a delay cell. A chain that feeds one or two clock cells no longer ends in a buf_4, so R32's premise is gone. The last delay cell drives a trunk net with twice the width to the next buffers, and nothing reports its slew or load, while the chain's cell delays assume a sharp input.
+     - medium
+     - Open. Covered by the release run's electrical and clock-pin slew checks; the development build's clock-pin slew at global route was 0.335 ns against 0.325 ns for the stock tree.
+     - worst slew and load at the clkdelay outputs in the clock-tree log; sign-off clock-pin slew
+   * - R43
+     - The offset entry's reason. clock_latency.py reads the intended offset from "about N ns ahead of", which the new reason no longer contains, so the offset table now prints "not stated" and R25's cover is lost without a failure. The 1.55 ns is release 1.2's figure. On the final development build the output branch averaged 2.467 ns on the global routes at the slow corner, against core_clk registers at 4.000 to 4.565 ns.
+     - low
+     - Fixed. The reason reads "about 1.55 ns ahead of" again, so clock_latency.py reads the intended offset; the release record gives the new tree's figure.
+     - the offset table of clock_latency.py showing an intended figure
+   * - R44
+     - Changes after the last repair. The last call of place_hold_cells follows the final setup and hold repair, and relieve_delay_cells by the estimate follows that. A copy at its loads sees a shorter wire and less delay than the cell that the repair sized, and a buffer adds delay, with no repair after either. The comment says that setup is repaired last.
+     - low
+     - Fixed. When the pass on the estimate splits or buffers a cell, setup and hold are repaired once more and the hold cells placed again before the final check.
+     - worst slack lines of 6_eco.log and 6_eco2.log after the last split; sign-off setup and hold
+   * - R45
+     - eco_check.tcl can pass on missing parasitics. A delay cell's net that the SPEF does not annotate reads pin capacitance only and passes the limit. The check has not been seen to fail on a bad input.
+     - low
+     - Fixed. eco_check.tcl stops on a routed delay-cell net without extracted wire. The check was seen to stop on release 1.2's final database and extraction (hold20004, 311.2 fF).
+     - eco_check.tcl on release 1.2's routed database and extraction, which must stop on hold20004
+   * - R46
+     - CLOCK_BALANCE outside make. route_layers.tcl and cts_repair.tcl read the variable unguarded, so a run of either outside make stops with a Tcl error, as a hand run of the ECO recipe would (the development ECO run sets no such variable). config.mk gives the 0.08 ns margin only for the value 0, while Tcl also takes "false" or "no" as off, which leaves the stock tree with no hold margin.
+     - low
+     - Fixed. Tcl and make now both take only the value 1 as on. An unset variable still stops the stage, which is wanted outside make.
+     - a clock-tree stage with CLOCK_BALANCE at 0
+   * - R47
+     - Comments of eco_loads.tcl. load_groups keeps units apart only for loads with hierarchical names, and the netlist's gates are flat (_135046_), so gates in two bands are parted by distance alone. delay_cell_loads leaves antenna diodes on the old net, while the gates that they guard move to the new one.
+     - low
+     - Fixed in the comments of flow/eco_loads.tcl. The diodes stay on the old net, and the ECO's antenna repair after routing checks both nets.
+     - antenna check of the ECO route; delay_cells.py
+   * - R48
+     - Leaf buffers checked at the driver. The buf_8 leaves are kept when the slew at their own output is under 0.15 ns, not at the far register clock pins, and all 1,139 were kept small on the development build.
+     - low
+     - Open. Covered by the release run's clock-pin slew check.
+     - sign-off clock-pin slew at the slow corner
+   * - R49
+     - The spread stop runs on the placement estimate. The final development build read 0.467 ns there and 0.565 ns on the global routes, and two trial variants read 0.46 and 0.49 ns against 0.74 ns. balance_check_spread and balance_report also end in a Tcl error, not FLW 712, when a clock has no register left to judge.
+     - low
+     - Open. The release record gives the spread on the sign-off extraction beside the estimate.
+     - clock_latency.py on the routed database; test_clock_scripts.py

@@ -82,7 +82,7 @@ reason = "The board load of 5 pF lies within the output pad's timing tables (1 t
 # are therefore clocked ahead of the core's mean arrival, and the bus is judged against out_clk at the pins.
 [[timing.offset]]
 name = ["u_core.u_out.out_data*", "u_core.u_out.out_frame*", "u_core.u_out.out_valid*"]
-reason = "Output bus registers sit on the forwarded clock's branch of the core tree, about 1.2 ns ahead of the core's mean arrival at the slow corner, so that out_data, out_frame and out_valid leave with out_clk; their setup and hold are checked against out_clk at the pins."
+reason = "Output bus registers sit on the forwarded clock's branch of the core tree, about 1.55 ns ahead of the core's mean arrival at the slow corner as measured in runs/release-1.2 (the out_clk divider 1.72 ns), so that out_data, out_frame and out_valid leave with out_clk; their setup and hold are checked against out_clk at the pins."
 
 # scan shift: the chains enter on adc_data[9:0] and leave on out_data[9:0] against core_clk at its pin, and the other
 # pads keep their own clocks

@@ -426,10 +426,15 @@ module ring_port_tb;
     expect_read(1, 8'h03, 32'd35, "GATE_DELAY 34");
     write_reg(1, 8'h03, 32'd36);
     expect_read(1, 8'h03, 32'd36, "GATE_DELAY 36");
+    // upper clamp at 356, per the interface, Registers
+    write_reg(1, 8'h03, 32'd356);
+    expect_read(1, 8'h03, 32'd356, "GATE_DELAY 356");
+    write_reg(1, 8'h03, 32'd357);
+    expect_read(1, 8'h03, 32'd356, "GATE_DELAY 357");
     write_reg(1, 8'h03, 32'd360);
-    expect_read(1, 8'h03, 32'd360, "GATE_DELAY 360");
+    expect_read(1, 8'h03, 32'd356, "GATE_DELAY 360");
     write_reg(1, 8'h03, 32'd361);
-    expect_read(1, 8'h03, 32'd360, "GATE_DELAY 361");
+    expect_read(1, 8'h03, 32'd356, "GATE_DELAY 361");
     write_reg(1, 8'h03, 32'h0001_FF45);
     expect_read(1, 8'h03, 32'd325, "GATE_DELAY upper bits");
     if (gate_delay[1] !== 9'd325) begin
