@@ -171,7 +171,7 @@ eco: final
 		$(PYTHON) scripts/eco_hold_margin.py --estimate $(ECO_FIRST)/6_hold_estimate.txt \
 			--extracted $(ECO_RESULTS)/6_hold_start.txt --label "round 1" --estimate $(ECO_RESULTS)/6_hold_estimate.txt \
 			--extracted $(ECO_CHECK)/6_hold_extracted.txt --label "round 2" --margin 0.15 > $(LOGS)/6_eco_margin.log 2>&1 && \
-		cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc' || { tail -20 $(LOGS)/6_eco*.log; exit 1; }
+		cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc' || { tail -n 20 $(LOGS)/6_eco*.log; exit 1; }
 	grep -h "^Output\|^Scan\|^ECO\|^Clocks\|^worst" $(LOGS)/6_eco_outputs.log $(LOGS)/6_eco_scan.log $(LOGS)/6_eco.log \
 		$(LOGS)/6_eco2.log $(LOGS)/6_eco_check.log
 	cat $(LOGS)/6_eco_margin.log

@@ -155,7 +155,7 @@ RM_IHPSG13_1P_512x64_c2_bm_bist  6.50 ns        6.33 to 6.53   0.30 ns         1
 RM_IHPSG13_1P_256x16_c2_bm_bist  5.09 ns        4.91 to 5.13   0.30 ns         2.79 ns
 ================================ ============== ============== =============== ==========
 
-The table span covers clock edges from 0.008 to 0.35 ns. The margin is left for the wire and for skew between A_CLK and the register clock, and the 1.31 ns of the line buffer is why its register must sit within about 100 um of the pins. On the input side the slow view gives setups of 0.45 ns on A_MEN, 0.43 ns on A_WEN and -0.59 ns on A_ADDR, which registered inputs meet easily. Hold on the inputs is large, up to 1.02 ns on A_DIN and 0.94 ns on A_ADDR at the slow corner and 0.42 ns at the fast corner. The first plan gave every SRAM input a hold delay cell (sg13g2_dlygate4sd3_1 gives about 0.61 ns at the slow corner), and these were counted in the size estimate. The clock tree now aims each SRAM clock pin ahead of the registers instead (Clock tree), so that only the few inputs left short get a cell, and the read data gain the same time. The kit's fast SRAM views are characterized at 1.32 V and -55 C, and they are used at the fast corner.
+The table span covers clock edges from 0.008 to 0.35 ns. The margin is left for the wire and for skew between A_CLK and the register clock, and the 1.31 ns of the line buffer is why its register must sit within about 100 um of the pins. On the input side the slow view gives setups of 0.45 ns on A_MEN, 0.43 ns on A_WEN and -0.59 ns on A_ADDR, which registered inputs meet easily. Hold on the inputs is large, up to 1.02 ns on A_DIN and 0.94 ns on A_ADDR at the slow corner and 0.42 ns at the fast corner. The first plan gave every SRAM input a hold delay cell (sg13g2_dlygate4sd3_1 gives about 0.61 ns at the slow corner), and these were counted in the size estimate. The balanced tree aims each SRAM clock pin ahead of the registers instead (Clock tree), so that only the few inputs left short get a cell, and the read data gain the same time. The stock tree, which the flow builds by default, leaves those inputs to the hold repair. The kit's fast SRAM views are characterized at 1.32 V and -55 C, and they are used at the fast corner.
 
 Accumulator and root gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,7 +234,7 @@ The tree of each gated branch is built on its own, so a branch behind two gates 
 
 Two groups are aimed apart on purpose. The SRAM clock pins are aimed 0.90 ns ahead of the registers at the slow corner and 0.40 ns at the fast corner, which covers most of their input hold without cells and gives the read path the same time. The output bus registers and the out_clk register stay on the short branch of the tree, because out_clk is forwarded with the data and both are timed at the pins ([[timing.offset]] in the sign-off configuration).
 
-The latency estimate uses a clock wire of 0.7 ohm and 0.193 fF per um, since clock nets run long on Metal4 and Metal5 with few cuts. With the mean signal wire the long branches read 0.5 to 0.9 ns slower than their global routes, and a tree balanced on that estimate spread 0.95 ns once routed.
+The balance is switched by CLOCK_BALANCE in the flow's settings. With it set, the trunk nets, which drive only clock cells, get twice the width and spacing and are routed on Metal4 and Metal5, the estimate uses a clock wire of 0.45 ohm and 0.22 fF per um, leaf buffers are buf_8 where the slew allows, and adc_clk's converter FIFO branches are balanced with the half-word registers that write them. With the mean signal wire the long branches read 0.5 to 0.9 ns slower than their global routes, and with the wide trunk 0.05 to 0.22 ns. The flow builds the stock tree by default (CLOCK_BALANCE = 0), with a hold margin of 0.08 ns after the tree, because the ECO's reroute left the balanced tree's wide trunk nets open (runs/release-1.3). The stock tree's spread and hold-cell count stay over the plan above.
 
 Activity for power comes from three bench runs:
 

@@ -72,8 +72,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 # With CLOCK_BALANCE other than 1 the tree stays as the tree builder makes it, and hold is repaired with the stock tree's
-# margin.
-export CLOCK_BALANCE ?= 1
+# margin. The balanced tree (1) is off: in its whole run at 285de32 the ECO's reroute left 609 of its 1,530 wide-rule
+# trunk nets partly extracted after the first round, which stopped the ECO stage (runs/release-1.3).
+export CLOCK_BALANCE ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/cts_repair.tcl
 export TIMING_SDC = $(PROJECT)/constraints/flow.sdc
