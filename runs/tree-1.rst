@@ -3,7 +3,7 @@ tree-1: development builds of the third clock tree, to global route
 
 Release 1.2's balanced tree missed its spread, hold-cell and power targets. Its single fitted clock wire (0.7 ohm/um) put bands 0 and 1 about 0.5 ns ahead of the rest at sign-off, and its 469 balance cells added about 0.9 mW of clock power. These builds tried the tree's third attempt from release 1.2's placed database (3_place.odb of a75b007), each through the clock tree and global routing at 4 threads in its own folder. Latencies come from scripts/signoff/clock_latency.py in func mode, on the balance's own estimate (estimate_parasitics -placement at the tree's clock wire) and on the global routes (-global_routing). Power comes from scripts/signoff/power_ratios.py on each global-routed database with its global-route parasitics, with activity from release 1.2's gate-level bench. These are estimates, and no build reached detailed routing, the ECO or a sign-off extraction.
 
-The tree that the flow now builds (final, CLOCK_BALANCE = 1) differs from release 1.2's in four ways:
+The balanced tree (final, CLOCK_BALANCE = 1) differs from release 1.2's in four ways:
 
 - Trunk nets, which drive only clock cells, get a rule of twice the width and spacing on Metal2 to Metal5 (create_ndr clock_trunk) and are routed on Metal4 and Metal5 (set_routing_layers -clock). The balance estimates them with a wire of 0.45 ohm/um and 0.22 fF/um.
 - Leaf buffers are set from buf_16 to buf_8, and go back to buf_16 where the slow-corner slew would pass 0.15 ns (1,326 of 2,682 changed).
