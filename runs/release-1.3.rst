@@ -56,14 +56,13 @@ Slow corner unless named. Release 1.1 and stock13 share the routed database befo
 Target                             Limit            release 1.1 (f236162)  release 1.2 (a75b007)  release 1.3 (stock13)    Status
 ================================== ================ ====================== ====================== ======================== ==========
 make signoff verdict               OPEN, tool row   OPEN, 28 passed        FAIL, electrical       OPEN, 28 passed          met
-project scripts                    all pass         all pass               delay_cells, clock     all but clock_latency.py and delay_cells.py                missed
+project scripts                    all pass         all pass               delay_cells, clock     delay_cells, clock fail  missed
 full-load standard-cell power      at most 53.70 mW 53.70 mW               54.31 mW               53.84 mW                 missed
 idle / full                        at most 0.058    0.058                  0.063                  0.057                    met
 half aperture / full               at most 0.590    0.590                  0.593                  0.591                    missed
 core_clk register spread, func     at most 0.5 ns   2.558 ns               0.966 ns               2.532 ns                 missed
-hold cells, flow and ECO           at most 600      2,413                  1,119                  3,234 (2,115 + 1,119)                   missed
-cells the ECO adds beyond scan,    a few dozen      298                    1,025                  1,116 and 2 relieved     missed
-output
+hold cells, flow and ECO           at most 600      2,413                  1,119                  3,234 (2,115 + 1,119)    missed
+ECO cells beyond scan and output   a few dozen      298                    1,025                  1,116 and 2 relieved     missed
 setup before the ECO, func, mbist  at least 0       -0.279 ns              +0.338 ns              -0.279 ns                missed
 setup after the ECO                at least 0       +0.186 ns              +0.245 ns              +0.207 ns                met
 hold, every corner                 at least 0       +0.094 ns              +0.088 ns              +0.107 ns                met
