@@ -41,7 +41,7 @@ CTS_SETTINGS = CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_C
 	CLOCK_BALANCE=$(CLOCK_BALANCE) CORNERS="$(CORNERS)"
 GRT_SETTINGS = SKIP_ANTENNA_REPAIR=$(SKIP_ANTENNA_REPAIR) SKIP_INCREMENTAL_REPAIR=$(SKIP_INCREMENTAL_REPAIR) SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) \
 	HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
-	CLOCK_BALANCE=$(CLOCK_BALANCE)
+	CLOCK_BALANCE=$(CLOCK_BALANCE) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN)
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 CHIP_GDS = $(RESULTS)/6_chip.gds
@@ -140,7 +140,7 @@ eco: final
 	mkdir -p $(ECO_RESULTS) $(ECO_FIRST) $(ECO_CHECK)
 	$(STAGE) eco --after final --output $(ECO_RESULTS)/6_1_fill.odb \
 		--files flow/eco_outputs.tcl flow/eco_scan.tcl flow/eco.tcl flow/eco_clocks.tcl flow/eco_loads.tcl flow/eco_check.tcl \
-		flow/route_layers.tcl flow/set_rc.tcl scripts/eco_hold_margin.py --settings CAP_MARGIN=$(CAP_MARGIN) CLOCK_BALANCE=$(CLOCK_BALANCE) -- \
+		flow/route_layers.tcl flow/set_rc.tcl flow/open_nets.tcl scripts/eco_hold_margin.py --settings CAP_MARGIN=$(CAP_MARGIN) CLOCK_BALANCE=$(CLOCK_BALANCE) -- \
 		sh -c 'signoff run signoff/lomond_pcp.toml --only parasitics -D eco=$(VARIANT) --out $(ECO_PARASITICS) \
 			> $(LOGS)/6_eco_parasitics.log 2>&1 && \
 		DATABASE=$(RESULTS)/6_final.odb SPEF=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef FAST_LIBS="$(FAST_LIBS)" \
@@ -150,7 +150,7 @@ eco: final
 		ECO_ROUND=1 DATABASE=$(ECO_RESULTS)/6_0_outputs.odb SCAN_PLAN=$(ECO_RESULTS)/6_0_scan_plan.txt \
 			SLOW_SPEF=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef TYP_SPEF=$(ECO_PARASITICS)/parasitics/typ_1p20V_25C.spef \
 			FAST_SPEF=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) HOLD_SLACKS=$(ECO_FIRST)/6_hold_estimate.txt \
-			HOLD_START=$(ECO_FIRST)/6_hold_start.txt \
+			HOLD_START=$(ECO_FIRST)/6_hold_start.txt HOLD_MEASURED=$(ECO_FIRST)/6_hold_measured.txt \
 			OUTPUT=$(ECO_FIRST)/6_final.odb $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 && \
 		signoff run signoff/lomond_pcp.toml --only parasitics -D eco=$(VARIANT)_eco1 --out $(ECO_PARASITICS)_eco1 \
 			> $(LOGS)/6_eco2_parasitics.log 2>&1 && \
@@ -159,7 +159,7 @@ eco: final
 			SLOW_SPEF=$(ECO_PARASITICS)_eco1/parasitics/slow_1p08V_125C.spef \
 			TYP_SPEF=$(ECO_PARASITICS)_eco1/parasitics/typ_1p20V_25C.spef \
 			FAST_SPEF=$(ECO_PARASITICS)_eco1/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) HOLD_SLACKS=$(ECO_RESULTS)/6_hold_estimate.txt \
-			HOLD_START=$(ECO_RESULTS)/6_hold_start.txt \
+			HOLD_START=$(ECO_RESULTS)/6_hold_start.txt HOLD_MEASURED=$(ECO_RESULTS)/6_hold_measured.txt \
 			OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco2.log 2>&1 && \
 		cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_CHECK)/6_final.odb && \
 		signoff run signoff/lomond_pcp.toml --only parasitics -D eco=$(VARIANT)_eco2 --out $(ECO_PARASITICS)_eco2 \
@@ -170,7 +170,9 @@ eco: final
 			HOLD_SLACKS=$(ECO_CHECK)/6_hold_extracted.txt $(OPENROAD) flow/eco_check.tcl > $(LOGS)/6_eco_check.log 2>&1 && \
 		$(PYTHON) scripts/eco_hold_margin.py --estimate $(ECO_FIRST)/6_hold_estimate.txt \
 			--extracted $(ECO_RESULTS)/6_hold_start.txt --label "round 1" --estimate $(ECO_RESULTS)/6_hold_estimate.txt \
-			--extracted $(ECO_CHECK)/6_hold_extracted.txt --label "round 2" --margin 0.15 > $(LOGS)/6_eco_margin.log 2>&1 && \
+			--extracted $(ECO_CHECK)/6_hold_extracted.txt --label "round 2" --margin 0.15 \
+			--measured $(ECO_FIRST)/6_hold_measured.txt --start $(ECO_FIRST)/6_hold_start.txt \
+			--measured $(ECO_RESULTS)/6_hold_measured.txt --start $(ECO_RESULTS)/6_hold_start.txt --guard 0.02 > $(LOGS)/6_eco_margin.log 2>&1 && \
 		cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc' || { tail -n 20 $(LOGS)/6_eco*.log; exit 1; }
 	grep -h "^Output\|^Scan\|^ECO\|^Clocks\|^worst" $(LOGS)/6_eco_outputs.log $(LOGS)/6_eco_scan.log $(LOGS)/6_eco.log \
 		$(LOGS)/6_eco2.log $(LOGS)/6_eco_check.log

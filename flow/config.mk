@@ -71,17 +71,22 @@ export ENABLE_DPO = 0
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
-# With CLOCK_BALANCE other than 1 the tree stays as the tree builder makes it, and hold is repaired with the stock tree's
-# margin. The balanced tree (1) is off: in its whole run at 285de32 the ECO's reroute left 609 of its 1,530 wide-rule
-# trunk nets partly extracted after the first round, which stopped the ECO stage (runs/release-1.3).
-export CLOCK_BALANCE ?= 0
+# The balanced tree (CLOCK_BALANCE 1) evens the gated branches out with delay cells and wide trunk nets. With any other
+# value the tree stays as the tree builder makes it, as in release 1.3.
+export CLOCK_BALANCE ?= 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/cts_repair.tcl
 export TIMING_SDC = $(PROJECT)/constraints/flow.sdc
 # Routed nets that leave a street between SRAMs run longer than their guides, so setup, slew and capacitance are
-# repaired with margin. Hold on the balanced tree is repaired without one: the estimate leaves few near misses, and
-# the ECO repairs the rest on the sign-off extraction, with each cell at its loads. The stock tree takes 0.08 ns.
-export HOLD_SLACK_MARGIN = $(if $(filter 1,$(CLOCK_BALANCE)),0.0,0.08)
+# repaired with margin. Hold margins after the tree and after global route are the optimism of that stage's estimate
+# against the sign-off extraction of the routed database before the ECO, on the balanced tree's run rel13 at the fast
+# corner, over 14,300 endpoints (scripts/hold_classes.py). After the tree it was 0.056 ns at the 95th percentile,
+# 0.137 ns at the 99th and 0.628 ns at worst; after global route 0.054, 0.111 and 0.294 ns. The tree's repair takes
+# the 95th percentile, so that global route, which repairs again, takes the rest with its 99th percentile and its
+# incremental route stays small; the ECO repairs what is left on the extraction. The stock tree keeps its 0.08 ns
+# and no repair after global route.
+export HOLD_SLACK_MARGIN = $(if $(filter 1,$(CLOCK_BALANCE)),0.06,0.08)
+export GRT_HOLD_MARGIN = 0.11
 export SETUP_SLACK_MARGIN = 0.25
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -41,6 +41,7 @@ set delay_share [expr {1 - $::env(CAP_MARGIN) / 100.0}]
 set delay_reach [expr {150 * $dbu}]
 set ::delay_cell_serial 0
 write_hold_slacks $::env(HOLD_START) {fast typ slow} 0.3
+set start_slacks [hold_slacks {fast typ slow} 0.3]
 set overloaded [delay_cells_over $delay_limits $delay_share {slow typ fast}]
 foreach entry $overloaded {
   lassign $entry name cap limit
@@ -233,11 +234,40 @@ proc place_hold_cells {before reach round} {
 # figure with a guard of 0.023 ns. The first round's estimate was up to 0.198 ns optimistic, which the second round
 # repairs from its own extraction (scripts/eco_hold_margin.py prints both after every ECO).
 set hold_margin 0.15
+# Endpoints that the extraction measured at the guard or more, and that the repairs above left alone, are left out of
+# the hold repair: their slack is the extraction's, not an estimate, so the margin does not apply to them. The guard
+# covers the change that rerouting their neighbours makes to an untouched endpoint (scripts/eco_hold_margin.py prints
+# it after every ECO as the measured endpoints' change). Without this, the ECO of the balanced tree's run rel13 put
+# 2,494 hold cells on the 2,825 endpoints under the margin, of which 239 were under the guard.
+set hold_guard 0.02
+# The set is taken again before each hold repair, so that an endpoint that a later change moves is repaired.
+set ::measured_pins {}
+set ::measured {}
+proc exclude_measured {start margin guard} {
+  if {[llength $::measured_pins]} {
+    unset_path_exceptions -hold -to $::measured_pins
+  }
+  set ::measured [measured_endpoints $start [hold_slacks {fast typ slow} 0.3] $margin $guard]
+  set ::measured_pins {}
+  foreach name $::measured {
+    set pin [pin_by_name $name]
+    if {$pin eq ""} {
+      error "ECO: hold endpoint $name not found"
+    }
+    lappend ::measured_pins $pin
+  }
+  if {[llength $::measured_pins]} {
+    set_false_path -hold -to $::measured_pins
+  }
+  puts "ECO: [llength $::measured] endpoints under the margin left to the extraction's slack"
+}
 for {set round 0} {$round < 3} {incr round} {
+  exclude_measured $start_slacks $hold_margin $hold_guard
   repair_timing -hold -hold_margin $hold_margin -verbose
   puts "ECO: [place_hold_cells $before $delay_reach $::env(ECO_ROUND)] hold cell moves"
   report_worst_slack -min -digits 3
 }
+exclude_measured $start_slacks $hold_margin $hold_guard
 repair_timing -setup -hold -setup_margin 0.15 -hold_margin $hold_margin -repair_tns 100 -verbose
 puts "ECO: [place_hold_cells $before $delay_reach $::env(ECO_ROUND)] hold cell moves"
 report_worst_slack -max -digits 3
@@ -256,6 +286,7 @@ set overloaded [delay_cells_over $delay_limits $delay_share {slow typ fast}]
 set relieved [relieve_delay_cells $overloaded $delay_reach $::env(ECO_ROUND)]
 puts "ECO: $relieved delay cells split or buffered by the estimate"
 if {$relieved} {
+  exclude_measured $start_slacks $hold_margin $hold_guard
   repair_timing -setup -hold -setup_margin 0.15 -hold_margin $hold_margin -repair_tns 100 -verbose
   puts "ECO: [place_hold_cells $before $delay_reach $::env(ECO_ROUND)] hold cell moves"
   report_worst_slack -max -digits 3
@@ -320,23 +351,51 @@ proc unrouted_nets {} {
 global_route -end_incremental
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# the endpoints left out of the last repair, whose slack is still the extraction's
+set file [open $::env(HOLD_MEASURED) w]
+puts $file [join $::measured \n]
+close $file
 write_hold_slacks $::env(HOLD_SLACKS) {fast typ slow} 0.3
 
 # routing and fill
+# antenna repair on the rerouted nets, as the flow's routing stage does it (45 nets broke the rule without it), and
+# every net with a driver and a load routed
 set drc_report [file join [file dirname $::env(OUTPUT)] 6_eco_drc.rpt]
-detailed_route -verbose 1 -output_drc $drc_report
-# antenna repair on the rerouted nets, as the flow's routing stage does it (45 nets broke the rule without it)
-set round 0
-while {[check_antennas] && $round < 5} {
-  repair_antennas
+proc route_changed {drc_report} {
   detailed_route -verbose 1 -output_drc $drc_report
-  incr round
+  set round 0
+  while {[check_antennas] && $round < 5} {
+    repair_antennas
+    detailed_route -verbose 1 -output_drc $drc_report
+    incr round
+  }
+  puts "ECO: $round antenna repair rounds"
+  set open [unrouted_nets]
+  if {[llength $open]} {
+    error "ECO: [llength $open] nets left without wires: [lmap net [lrange $open 0 9] {$net getName}]"
+  }
 }
-puts "ECO: $round antenna repair rounds"
-# every net with a driver and a load is routed
-set open [unrouted_nets]
+route_changed $drc_report
+
+# and every wire joins all its pins (flow/open_nets.tcl)
+# In the balanced tree's run rel13, the router's search and repair around the first round's 2,265 rerouted nets left
+# 250 clock nets with a wire that no longer reached all their pins (core_clk_core_regs lost its Metal5 run from
+# x = 1228.1 to 1305.1 um, to its driver's via stack), and only the extraction after the round found them. A net left
+# open is routed again from nothing, twice at most, and one still open stops the ECO by name.
+source flow/open_nets.tcl
+set open [open_nets::all]
+for {set pass 0} {[llength $open] && $pass < 2} {incr pass} {
+  puts "ECO: [llength $open] nets whose wire leaves a pin apart, routed again: [lrange $open 0 4]"
+  foreach entry $open {
+    set net [[ord::get_db_block] findNet [lindex $entry 0]]
+    odb::dbWire_destroy [$net getWire]
+  }
+  route_changed $drc_report
+  set open [open_nets::all]
+}
+puts "ECO: [llength $open] nets whose wire leaves a pin apart after routing"
 if {[llength $open]} {
-  error "ECO: [llength $open] nets left without wires: [lmap net [lrange $open 0 9] {$net getName}]"
+  error "ECO: [llength $open] nets whose wire leaves a pin apart: [lrange $open 0 9]"
 }
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect

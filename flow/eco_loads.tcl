@@ -194,3 +194,39 @@ proc write_hold_slacks {file corners below} {
   }
   close $handle
 }
+
+# hold slacks under a bound as a dict of endpoint -> {corner slack ...}
+proc hold_slacks {corners below} {
+  set slacks [dict create]
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $below] {
+      dict set slacks [get_full_name [get_property $path endpoint]] $corner [get_property $path slack]
+    }
+  }
+  return $slacks
+}
+
+# endpoints whose hold slack is still the extraction's: under the margin at some corner, at the guard or more at every
+# corner, and within a picosecond of the slack read at the round's start at each corner where it is under the bound
+proc measured_endpoints {start now margin guard} {
+  set measured {}
+  dict for {endpoint slacks} $now {
+    set keep 1
+    set under 0
+    dict for {corner slack} $slacks {
+      if {$slack < $margin} {
+        set under 1
+      }
+      if {$slack < $guard || ![dict exists $start $endpoint $corner] ||
+          abs([dict get $start $endpoint $corner] - $slack) > 0.001} {
+        set keep 0
+        break
+      }
+    }
+    if {$keep && $under} {
+      lappend measured $endpoint
+    }
+  }
+  return $measured
+}

@@ -53,9 +53,42 @@ def check_balance(case, stops, script):
     return good
 
 
+# case of flow/open_nets.tcl and the net that it must name, or None where the case is joined
+OPEN_NETS = [
+    ("joined", None),
+    ("cross", None),
+    ("offset", None),
+    ("cut", "n1"),
+    ("detached", "n1"),
+]
+
+
+def check_open_nets(case, net):
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef"
+    environment = {**os.environ, "DEF": str(ROOT / "tests/cases/open_nets" / f"{case}.def"),
+                   "TECH_LEF": str(platform / "sg13g2_tech.lef"), "CELL_LEF": str(platform / "sg13g2_stdcell.lef")}
+    command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(ROOT / "flow/open_nets_check.tcl")]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60, env=environment)
+    lines = (result.stdout + result.stderr).splitlines()
+    counts = [line for line in lines if line.startswith("open nets: ")]
+    named = [line for line in lines if line.startswith("open net ")]
+    if net is None:
+        good = result.returncode == 0 and counts and counts[-1].startswith("open nets: 0 ") and not named
+    else:
+        good = result.returncode != 0 and any(line.startswith(f"open net {net}:") for line in named)
+    if good:
+        print(f"open_nets {case}: {counts[-1] if counts else 'no count'}, exit {result.returncode}, as expected")
+    else:
+        print(f"open_nets {case}: expected {'no open net' if net is None else 'open net ' + net}, "
+              f"got exit {result.returncode}")
+        print("\n".join(lines[-15:]))
+    return good
+
+
 def main():
     parser = argparse.ArgumentParser(description="verdicts of the clock latency and delay cell scripts on crafted logs, "
-                                                 "and of the clock balance's spread stop on crafted latencies")
+                                                 "of the clock balance's spread stop on crafted latencies, "
+                                                 "and of the routed-net check on a joined and a cut net")
     parser.add_argument("--work", default=str(ROOT / "build/scripts/clock_scripts_test"))
     parser.add_argument("--balance-script", default=str(ROOT / "flow/clock_balance.tcl"))
     arguments = parser.parse_args()
@@ -81,7 +114,10 @@ def main():
     for case, stops in BALANCE:
         if not check_balance(case, stops, arguments.balance_script):
             failures += 1
-    total = len(EXPECTED) + len(BALANCE)
+    for case, net in OPEN_NETS:
+        if not check_open_nets(case, net):
+            failures += 1
+    total = len(EXPECTED) + len(BALANCE) + len(OPEN_NETS)
     print(f"{total - failures} of {total} cases as expected")
     return 1 if failures else 0
 
