@@ -86,7 +86,7 @@ export TIMING_SDC = $(PROJECT)/constraints/flow.sdc
 # incremental route stays small; the ECO repairs what is left on the extraction. The stock tree keeps its 0.08 ns
 # and no repair after global route.
 export HOLD_SLACK_MARGIN = $(if $(filter 1,$(CLOCK_BALANCE)),0.06,0.08)
-export GRT_HOLD_MARGIN = 0.11
+export GRT_HOLD_MARGIN ?= 0.11
 export SETUP_SLACK_MARGIN = 0.25
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -361,12 +361,16 @@ write_hold_slacks $::env(HOLD_SLACKS) {fast typ slow} 0.3
 # antenna repair on the rerouted nets, as the flow's routing stage does it (45 nets broke the rule without it), and
 # every net with a driver and a load routed
 set drc_report [file join [file dirname $::env(OUTPUT)] 6_eco_drc.rpt]
-proc route_changed {drc_report} {
-  detailed_route -verbose 1 -output_drc $drc_report
+proc route_changed {drc_report {seed ""}} {
+  set options [list -verbose 1 -output_drc $drc_report]
+  if {$seed ne ""} {
+    lappend options -or_seed $seed
+  }
+  detailed_route {*}$options
   set round 0
   while {[check_antennas] && $round < 5} {
     repair_antennas
-    detailed_route -verbose 1 -output_drc $drc_report
+    detailed_route {*}$options
     incr round
   }
   puts "ECO: $round antenna repair rounds"
@@ -381,7 +385,8 @@ route_changed $drc_report
 # In the balanced tree's run rel13, the router's search and repair around the first round's 2,265 rerouted nets left
 # 250 clock nets with a wire that no longer reached all their pins (core_clk_core_regs lost its Metal5 run from
 # x = 1228.1 to 1305.1 um, to its driver's via stack), and only the extraction after the round found them. A net left
-# open is routed again from nothing, twice at most, and one still open stops the ECO by name.
+# open is routed again from nothing, twice at most, and one still open stops the ECO by name. Routed again alone on
+# rel13's database, 34 of the 250 came back open the same way, so each pass routes with another seed.
 source flow/open_nets.tcl
 set open [open_nets::all]
 for {set pass 0} {[llength $open] && $pass < 2} {incr pass} {
@@ -390,7 +395,7 @@ for {set pass 0} {[llength $open] && $pass < 2} {incr pass} {
     set net [[ord::get_db_block] findNet [lindex $entry 0]]
     odb::dbWire_destroy [$net getWire]
   }
-  route_changed $drc_report
+  route_changed $drc_report [lindex {11 23} $pass]
   set open [open_nets::all]
 }
 puts "ECO: [llength $open] nets whose wire leaves a pin apart after routing"
