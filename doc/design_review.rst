@@ -320,3 +320,73 @@ Release 1.2 failed electrical on one ECO hold cell (hold20004 drove 311.2 fF aga
      - low
      - Open. The release record gives the spread on the sign-off extraction beside the estimate.
      - clock_latency.py on the routed database; test_clock_scripts.py
+
+Release 1.4: the balanced tree through the ECO
+----------------------------------------------
+
+The balanced tree's whole run of release 1.3 (rel13) stopped after the ECO's first round, whose reroute left 250 clock nets with a wire that no longer reached all their pins. The change adds a check of its own for such nets (flow/open_nets.tcl) and routes the open nets again after the ECO's detailed route. It repairs hold after the tree and after global route with margins measured against rel13's extraction, so that the hold cells are placed and routed with the rest, and leaves the endpoints that the extraction measured at 0.02 ns or more out of the ECO's hold repair. The change was read before the release run, from the change itself, rel13's databases and small experiments. The reroute loop, the hold exclusion and the repair after global route had not been run when it was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R50
+     - A wire that touches none of its pins passed the open-net check. With every pin untouched, the only group was the empty one and no pin was reported apart. A pin with no shapes was never judged.
+     - high
+     - Fixed. A pin that no wire shape touches, or that has no shape, is apart.
+     - detached.def in make check-clock-scripts, which must fail and name n1
+   * - R51
+     - Nets that the reroute loop strips and the router does not restore pass. The check for nets without a wire and the antenna repair ran only before the loop.
+     - high
+     - Fixed. Every routing pass, the first and each one after it, runs the antenna repair and the check for nets without a wire.
+     - 6_eco.log and 6_eco2.log of the release run
+   * - R52
+     - The hold exclusion stayed in force for the rest of the round, so later repairs could move a measured endpoint below zero unseen, and eco_hold_margin.py only prints a loss past the guard.
+     - high
+     - Fixed in part. The exclusion is removed and taken again before every hold repair, and an endpoint whose slack has moved by more than 1 ps since the round's start is repaired with the margin. The script still prints rather than fails, since sign-off judges hold at every corner.
+     - the measured-endpoint lines of 6_eco_margin.log; sign-off hold at every corner
+   * - R53
+     - The check found 251 open nets on rel13's first round, where the release 1.3 record read 609 partly annotated trunk nets.
+     - high
+     - Settled. The width-aware check finds 250 nets, the number that sign-off's parasitics check printed for that database. The 609 of the release 1.3 record was a count of trunk nets made another way, which was not repeated, and the release 1.4 record says so.
+     - open_nets_check.tcl on rel13's lanes4_eco1 database (250) and on its routed database before the ECO (0)
+   * - R54
+     - Wire width was ignored, so a via beside a segment's centre line or two crossing segments read as open, and each false open would send a net to a reroute.
+     - medium
+     - Fixed. Segments and vias are rectangles as wide as the layer's wire or the rule's, and touching shapes join.
+     - cross.def and offset.def in make check-clock-scripts, which must pass
+   * - R55
+     - The reroute loop reruns the router's search and repair, which can cut other nets as the first pass cut the trunks.
+     - medium
+     - Answered. Each pass is followed by the check of every net, not only the rerouted ones, and by the antenna and unrouted checks, and a net still open after two passes stops the ECO by name. DRC is judged by sign-off.
+     - 6_eco.log of the release run
+   * - R56
+     - The guard of 0.02 ns for measured endpoints is not measured.
+     - medium
+     - Open. eco_hold_margin.py now prints the loss of the measured endpoints from each round's start to the extraction of its result, and the release record gives it.
+     - 6_eco_margin.log of the release run
+   * - R57
+     - The margins could be taken from a biased sample, since endpoints missing from the estimate dump were dropped.
+     - medium
+     - Checked. The estimate dumps run to 1.0 ns and held every endpoint that the extraction put under 0.3 ns, so none was dropped. hold_classes.py now counts a missing endpoint at the estimate's bound and prints how many there were.
+     - hold_classes.py on rel13's dumps (0 at the bound)
+   * - R58
+     - Hold repair after global route is untried on the balanced tree, which becomes the default, and the same repair once congested the stock tree's route.
+     - medium
+     - Answered by the development build dev14 at global route: 1,279 hold cells in the flow against rel13's 68, no overflow and no GRT-0116. GRT_HOLD_MARGIN can now be set on make's command line.
+     - 5_1_grt.log of the release run
+   * - R59
+     - Virtual wires and shorts were joined like metal, and a via with no point before it was joined to every other such via.
+     - low
+     - Fixed. Virtual wires and shorts join nothing, and a via with no point joins nothing.
+     - open_nets_check.tcl on rel13's databases
+   * - R60
+     - The test had two cases, and comments named a make target that does not exist.
+     - low
+     - Fixed. Five cases run in make check-clock-scripts, which the comments now name.
+     - make check-clock-scripts
