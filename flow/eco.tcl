@@ -358,19 +358,33 @@ close $file
 write_hold_slacks $::env(HOLD_SLACKS) {fast typ slow} 0.3
 
 # routing and fill
+# The router cuts wide-rule wires that it reads back from the database. On rel13's routed database, a detailed route
+# after the wires of 2,179 signal nets were removed rewrote 1,547 of the 3,309 clock nets and left 261 of them with a
+# wire that no longer reached all their pins (core_clk_core_regs lost its Metal5 run from x = 1228.1 to 1305.1 um, to
+# its driver's via stack). With the rules taken off first, 14 were left so. The flow's own route, which starts from
+# no wires, left none. Every net on a non-default rule therefore loses its wires before each detailed route here and
+# is routed from nothing on its rule, as in the flow.
+set drc_report [file join [file dirname $::env(OUTPUT)] 6_eco_drc.rpt]
+proc clear_rule_nets {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
 # antenna repair on the rerouted nets, as the flow's routing stage does it (45 nets broke the rule without it), and
 # every net with a driver and a load routed
-set drc_report [file join [file dirname $::env(OUTPUT)] 6_eco_drc.rpt]
-proc route_changed {drc_report {seed ""}} {
-  set options [list -verbose 1 -output_drc $drc_report]
-  if {$seed ne ""} {
-    lappend options -or_seed $seed
-  }
-  detailed_route {*}$options
+proc route_changed {drc_report} {
+  puts "ECO: [clear_rule_nets] nets on a non-default rule to route from nothing"
+  detailed_route -verbose 1 -output_drc $drc_report
   set round 0
   while {[check_antennas] && $round < 5} {
     repair_antennas
-    detailed_route {*}$options
+    puts "ECO: [clear_rule_nets] nets on a non-default rule to route from nothing"
+    detailed_route -verbose 1 -output_drc $drc_report
     incr round
   }
   puts "ECO: $round antenna repair rounds"
@@ -382,11 +396,7 @@ proc route_changed {drc_report {seed ""}} {
 route_changed $drc_report
 
 # and every wire joins all its pins (flow/open_nets.tcl)
-# In the balanced tree's run rel13, the router's search and repair around the first round's 2,265 rerouted nets left
-# 250 clock nets with a wire that no longer reached all their pins (core_clk_core_regs lost its Metal5 run from
-# x = 1228.1 to 1305.1 um, to its driver's via stack), and only the extraction after the round found them. A net left
-# open is routed again from nothing, twice at most, and one still open stops the ECO by name. Routed again alone on
-# rel13's database, 34 of the 250 came back open the same way, so each pass routes with another seed.
+# A net left open is routed again from nothing, twice at most, and one still open stops the ECO by name.
 source flow/open_nets.tcl
 set open [open_nets::all]
 for {set pass 0} {[llength $open] && $pass < 2} {incr pass} {
@@ -395,7 +405,7 @@ for {set pass 0} {[llength $open] && $pass < 2} {incr pass} {
     set net [[ord::get_db_block] findNet [lindex $entry 0]]
     odb::dbWire_destroy [$net getWire]
   }
-  route_changed $drc_report [lindex {11 23} $pass]
+  route_changed $drc_report
   set open [open_nets::all]
 }
 puts "ECO: [llength $open] nets whose wire leaves a pin apart after routing"
