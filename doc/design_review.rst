@@ -390,3 +390,33 @@ The balanced tree's whole run of release 1.3 (rel13) stopped after the ECO's fir
      - low
      - Fixed. Five cases run in make check-clock-scripts, which the comments now name.
      - make check-clock-scripts
+   * - R61
+     - The trunk is routed again after the last timing repair. The repair saw the clock through the extraction read at the round's start, and the second round routes the trunk once more with nothing repairing after it, so every register's latency moves unmeasured by the ECO, and the 0.02 ns guard assumes untouched endpoints.
+     - high
+     - Open. The trunk nets follow their own guides again, so their routes change little, but nothing bounds the change before sign-off. eco_check.tcl's extraction after the second round and sign-off hold at every corner judge it, and the release record gives the measured endpoints' loss from 6_eco_margin.log.
+     - 6_eco_margin.log and sign-off hold of the release run
+   * - R62
+     - Antenna repair can end with violations and no error. Each round routes the trunk from nothing again, so diodes placed for one route stand on another, and the loop stops after five rounds whatever the check says.
+     - medium
+     - Open. Sign-off's antenna check judges the result; the release record reads the rounds from the ECO logs.
+     - "antenna repair rounds" in 6_eco.log and 6_eco2.log; sign-off antenna
+   * - R63
+     - Router violations are not read. Each detailed route writes 6_eco_drc.rpt and nothing checks it.
+     - medium
+     - Open. Sign-off's DRC judges the layout; the release record reads the last violation count of each ECO log.
+     - "Number of violations" in the ECO logs; sign-off drc
+   * - R64
+     - A rule net on a port would escape both checks, since the unrouted check skips nets with a port and the open-net check skips nets without a wire.
+     - low
+     - Answered. No rule net has a port on this floorplan (1,530 nets on rel13, none with a port pin), since the trunk starts behind the clock pads.
+     - clock_balance.tcl's trunk count in 4_1_cts.log
+   * - R65
+     - The second open-net pass repeats the first with the same seed on nearly the same database, where 34 of 250 came back open the same way.
+     - low
+     - Answered. The pass costs a route and stops with an error if it fails, so nothing passes silently. The experiment with the rule nets cleared left no open net, so the passes are not expected to run.
+     - "nets whose wire leaves a pin apart" in the ECO logs
+   * - R66
+     - The comments lag the code: the experiment with the rules taken off still left 14 clock nets open, and the loop no longer says why a second pass could help.
+     - low
+     - Fixed in flow/eco.tcl's comments.
+     - reading flow/eco.tcl
