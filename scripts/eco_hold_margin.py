@@ -41,9 +41,8 @@ def compare_measured(label, start, extracted, measured, guard):
         changes = []
         for key, slack in extracted.items():
             if key[0] == corner and key[1] in measured:
-                if key not in start:
-                    sys.exit(f"eco_hold_margin: {key[1]} is measured but has no slack at the start at {corner}")
-                changes.append((start[key] - slack, key[1]))
+                # one missing from the start's dump had at least LIMIT there, so its loss is a lower bound
+                changes.append((start.get(key, LIMIT) - slack, key[1]))
         if not changes:
             print(f"{label} {corner}: no measured endpoint under {LIMIT} ns in the extraction")
             continue
