@@ -418,5 +418,5 @@ The balanced tree's whole run of release 1.3 (rel13) stopped after the ECO's fir
    * - R66
      - The comments lag the code: the experiment with the rules taken off still left 14 clock nets open, and the loop no longer says why a second pass could help.
      - low
-     - Fixed in flow/eco.tcl's comments.
+     - Fixed in flow/eco.tcl's comments, after the release commit (comments only).
      - reading flow/eco.tcl

@@ -361,9 +361,10 @@ write_hold_slacks $::env(HOLD_SLACKS) {fast typ slow} 0.3
 # The router cuts wide-rule wires that it reads back from the database. On rel13's routed database, a detailed route
 # after the wires of 2,179 signal nets were removed rewrote 1,547 of the 3,309 clock nets and left 261 of them with a
 # wire that no longer reached all their pins (core_clk_core_regs lost its Metal5 run from x = 1228.1 to 1305.1 um, to
-# its driver's via stack). With the rules taken off first, 14 were left so. The flow's own route, which starts from
-# no wires, left none. Every net on a non-default rule therefore loses its wires before each detailed route here and
-# is routed from nothing on its rule, as in the flow.
+# its driver's via stack). With the rules taken off first, 14 were left so. With the wide-rule nets cleared first,
+# none was left open and 5 of the other 1,779 clock nets were rewritten. The flow's own route, which starts from no
+# wires, left none. Every net on a non-default rule therefore loses its wires before each detailed route here and is
+# routed from nothing on its rule, as in the flow.
 set drc_report [file join [file dirname $::env(OUTPUT)] 6_eco_drc.rpt]
 proc clear_rule_nets {} {
   set cleared 0
@@ -396,7 +397,8 @@ proc route_changed {drc_report} {
 route_changed $drc_report
 
 # and every wire joins all its pins (flow/open_nets.tcl)
-# A net left open is routed again from nothing, twice at most, and one still open stops the ECO by name.
+# A net left open is routed again from nothing, twice at most, and one still open stops the ECO by name. The
+# passes are a last resort: a net that the router cuts once is often cut the same way again.
 source flow/open_nets.tcl
 set open [open_nets::all]
 for {set pass 0} {[llength $open] && $pass < 2} {incr pass} {
