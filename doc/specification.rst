@@ -234,7 +234,7 @@ The tree of each gated branch is built on its own, so a branch behind two gates 
 
 Two groups are aimed apart on purpose. The SRAM clock pins are aimed 0.90 ns ahead of the registers at the slow corner and 0.40 ns at the fast corner, which covers most of their input hold without cells and gives the read path the same time. The output bus registers and the out_clk register stay on the short branch of the tree, because out_clk is forwarded with the data and both are timed at the pins ([[timing.offset]] in the sign-off configuration).
 
-The balance is switched by CLOCK_BALANCE in the flow's settings. With it set, the trunk nets, which drive only clock cells, get twice the width and spacing and are routed on Metal4 and Metal5, the estimate uses a clock wire of 0.45 ohm and 0.22 fF per um, leaf buffers are buf_8 where the slew allows, and adc_clk's converter FIFO branches are balanced with the half-word registers that write them. With the mean signal wire the long branches read 0.5 to 0.9 ns slower than their global routes, and with the wide trunk 0.05 to 0.22 ns. The flow builds the stock tree by default (CLOCK_BALANCE = 0), with a hold margin of 0.08 ns after the tree, because the ECO's reroute left the balanced tree's wide trunk nets open (runs/release-1.3). The stock tree's spread and hold-cell count stay over the plan above.
+The balance is switched by CLOCK_BALANCE in the flow's settings. With it set, the trunk nets, which drive only clock cells, get twice the width and spacing and are routed on Metal4 and Metal5, the estimate uses a clock wire of 0.45 ohm and 0.22 fF per um, leaf buffers are buf_8 where the slew allows, and adc_clk's converter FIFO branches are balanced with the half-word registers that write them. With the mean signal wire the long branches read 0.5 to 0.9 ns slower than their global routes, and with the wide trunk 0.05 to 0.22 ns. The flow builds the balanced tree by default (CLOCK_BALANCE = 1). Hold is then repaired after the tree with a margin of 0.06 ns and after global route with 0.11 ns, the 95th and 99th percentiles of each stage's optimism against the sign-off extraction of the routed database, so that the ECO adds a few dozen hold cells (runs/release-1.4). The ECO routes every net on a non-default rule again from nothing, since the detailed router cuts wide-rule wires that it reads back from a routed database. With CLOCK_BALANCE = 0 the flow builds the stock tree of release 1.3, with a hold margin of 0.08 ns after the tree and none after global route.
 
 Activity for power comes from three bench runs:
 

@@ -6,11 +6,11 @@ Lomond-PCP is an eight-element coded-excitation pulse-compression processor for 
 
 The picture shows the final chip of release 1.3 after its ECO, drawn by scripts/layout_image.py from the final DEF: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, the reference SRAM on the west floor, and the filled core. doc/images/lomond_pcp_placed.png shows the floor before the clock tree, with the standard cells visible.
 
-**Sign-off status: SIGNOFF OPEN, with only the tool row open, for release 1.3.** Release 1.3 is commit ac3e358. Its run, stock13, was one `make signoff NUM_CORES=6 CLOCK_BALANCE=0` in a fresh clone at 285de32 with an empty build folder and an empty HOME, from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts, then `signoff run --release` on the same database (runs/release-1.3.rst). ac3e358 makes CLOCK_BALANCE = 0 the default and changes nothing else that a stage reads, and no run was made at ac3e358 itself. The make target's verdict is `SIGNOFF OPEN lomond_pcp (not signed off): 28 passed; open: routing`, and the release bars read `28 passed; failed: routing, record`, where record compared this run with release 1.2's figures in runs/signoff.csv, which now holds this run's. The one open item is `lomond_pcp:routing:top_layer`, the tool row below. Setup, hold, slew, capacitance, clock-pin slew, port skew, crossings, IR, DRC, LVS and antennas are met. Every project script passes except clock_latency.py (register spread 2.532 ns against 0.5) and delay_cells.py (3,234 hold cells against 600), which keep their bars, so the make target exits non-zero. The design is therefore not signed off in the command's sense (only SIGNOFF PASS is), and the tool row stays open with its stand-in. Release 1.1 (f236162) gave the same verdict on the same routed database before its ECO, and releases 1.0 and 1.2 are unchanged. runs/signoff.csv holds the figures of release 1.3's run.
+**Sign-off status: SIGNOFF OPEN, with only the tool row open, for release 1.3.** Release 1.3 is commit ac3e358. Its run, stock13, was one `make signoff NUM_CORES=6 CLOCK_BALANCE=0` in a fresh clone at 285de32 with an empty build folder and an empty HOME, from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts, then `signoff run --release` on the same database (runs/release-1.3.rst). ac3e358 makes CLOCK_BALANCE = 0 the default and changes nothing else that a stage reads, and no run was made at ac3e358 itself. The make target's verdict is `SIGNOFF OPEN lomond_pcp (not signed off): 28 passed; open: routing`, and the release bars read `28 passed; failed: routing, record`, where record compared this run with release 1.2's figures in runs/signoff.csv, which now holds this run's. The one open item is `lomond_pcp:routing:top_layer`, the tool row below. Setup, hold, slew, capacitance, clock-pin slew, port skew, crossings, IR, DRC, LVS and antennas are met. Every project script passes except clock_latency.py (register spread 2.532 ns against 0.5) and delay_cells.py (3,234 hold cells against 600), which keep their bars, so the make target exits non-zero. The design is therefore not signed off in the command's sense (only SIGNOFF PASS is), and the tool row stays open with its stand-in. Release 1.1 (f236162) gave the same verdict on the same routed database before its ECO, and releases 1.0 and 1.2 are unchanged. runs/signoff.csv holds the figures of release 1.3's run. Release 1.4, which carries the balanced clock tree through the ECO (CLOCK_BALANCE = 1 by default since 393f608), is recorded in runs/release-1.4.rst; release 1.3 remains the chip until that record gives a verdict.
 
 ## Release 1.3
 
-Release 1.3 fixes release 1.2's electrical failure in the ECO and makes the clock tree's third attempt. The ECO holds every delay cell to its Liberty limit less CAP_MARGIN, gives each street or band of a hold cell's loads its own copy, stops by name on a delay cell still over its limit, checks the routed result on a sign-off extraction, and repairs hold with a margin of 0.15 ns, the last round's measured optimism of 0.127 ns with a guard (runs/eco-2.rst, design review R39 to R49). The balanced tree now routes its trunk nets on a wide rule on Metal4 and Metal5, uses buf_8 leaves and balances adc_clk too (runs/tree-1.rst). Its whole run, rel13, met the 0.5 ns spread on the sign-off extraction (0.447 ns) with setup +0.577 ns and 49.78 mW before the ECO, but the ECO's reroute left 609 of its wide-rule trunk nets open and the stage stopped. The release therefore carries the stock tree, with the balance kept in the flow behind CLOCK_BALANCE = 1.
+Release 1.3 fixes release 1.2's electrical failure in the ECO and makes the clock tree's third attempt. The ECO holds every delay cell to its Liberty limit less CAP_MARGIN, gives each street or band of a hold cell's loads its own copy, stops by name on a delay cell still over its limit, checks the routed result on a sign-off extraction, and repairs hold with a margin of 0.15 ns, the last round's measured optimism of 0.127 ns with a guard (runs/eco-2.rst, design review R39 to R49). The balanced tree now routes its trunk nets on a wide rule on Metal4 and Metal5, uses buf_8 leaves and balances adc_clk too (runs/tree-1.rst). Its whole run, rel13, met the 0.5 ns spread on the sign-off extraction (0.447 ns) with setup +0.577 ns and 49.78 mW before the ECO, but the ECO's reroute left 250 clock nets open (the count of sign-off's parasitics check) and the stage stopped. The release therefore carries the stock tree, with the balance kept in the flow behind CLOCK_BALANCE = 1.
 
 <img src="doc/images/clock_tree.png" width="320" alt="core_clk tree of release 1.3">
 
