@@ -3,7 +3,7 @@ release-1.4: the balanced clock tree through the ECO
 
 Release 1.4 carries the balanced clock tree of release 1.3's third attempt (CLOCK_BALANCE = 1, now the default) through the ECO to a verdict. The tree itself is unchanged. The work is in the ECO, which no longer leaves clock nets open, and in the hold repair, which now happens in the flow after the tree and after global route, so that the ECO adds a few dozen cells. The RTL, the constraints, the bench and its cases, the sign-off margins and the limits are unchanged.
 
-The release run, rel14, is one ``make signoff NUM_CORES=8`` in a fresh clone at 6ae79a3 with an empty build folder and an empty HOME, then ``signoff run --release`` with its own --out on the same database. Later commits change records, documents and scripts that no stage reads (RUNLATER).
+The release run, rel14, was started as one ``make signoff NUM_CORES=8`` in a fresh clone at 6ae79a3 with an empty build folder and an empty HOME. Its ECO stage finished both rounds (61 min) and then stopped in its report script, scripts/eco_hold_margin.py, which treated a measured endpoint missing from a round's start dump at one corner as an error (u_core.u_band_2.u_hist.u_collar.sram_addr[0] SCD at the typical corner, whose start slack lay above the dump's 0.3 ns bound). Commit 9a7ae14 counts such an endpoint at the bound and changes nothing else that a stage reads. The clone was moved to 9a7ae14 and ``make signoff NUM_CORES=8`` was run again in the same build folder with an empty HOME. It kept every stage up to the routed database (their inputs were unchanged, as the stage digests showed) and ran the ECO and everything after it again. ``signoff run --release`` ran with its own --out on the same database. The run is therefore the flow of 9a7ae14, but not one uninterrupted make from an empty folder. Commits after 9a7ae14 change comments of flow/eco.tcl, records, documents and scripts that no stage reads.
 
 Open trunk nets: cause and fix
 ------------------------------
@@ -59,6 +59,4 @@ The typical and slow corners read 0.119 and 0.167 ns at the 99th percentile afte
 
 The ECO keeps its 0.15 ns margin for the endpoints that it changes. An endpoint that the extraction measured at 0.02 ns or more, and whose slack no repair of the round has moved by more than 1 ps, is left out of its hold repair, since its slack is the extraction's and not an estimate. The set is taken again before every hold repair. The guard of 0.02 ns is not a measured figure; scripts/eco_hold_margin.py prints the measured endpoints' loss after every ECO (below).
 
-Hold cells in rel14: 434 after the tree, 845 after global route, and ECOROUND in the ECO, against 68 and 2,494 in rel13 and 3,234 in release 1.3.
-
-RESULTS
+Hold cells in rel14: 434 after the tree and 845 after global route, against 68 in rel13's flow. In the first attempt's ECO, the first round added 50 and 3 hold cells and took the wires of 148 nets (rel13's first round: 2,338 hold cells, 156 copies and 2,265 nets), and the second round, whose extraction read a worst hold slack of +0.034 ns, added none. The first round's extraction left 1,364 measured endpoints out of its repair. Their loss from the round's start to the next extraction was at most 0.038 ns at the fast corner (99th percentile 0.013 ns), and 0.023 ns in the second round, over the guard, but no endpoint read a hold miss on the second round's extraction at any corner (scripts/eco_hold_margin.py on the first attempt's dumps).
