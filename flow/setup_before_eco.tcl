@@ -1,8 +1,8 @@
 # openroad flow/setup_before_eco.tcl with DATABASE, SDC, SPEF, SLOW_LIBS, MIN_ROUTING_LAYER and MAX_ROUTING_LAYER set,
 # run from the project's folder
 # Setup of the routed database before the ECO in one mode at the slow corner, on the sign-off extraction that the
-# ECO's first step writes (eco_parasitics). Hold is left to the ECO and sign-off: with one corner loaded, out_clk's
-# latency is the slow pad's, and the output bus reads misses that no corner has.
+# ECO's first step writes (eco_parasitics). Hold is left to the ECO and sign-off, since the output bus's hold is
+# settled by flow/eco_outputs.tcl and is not excepted here.
 foreach library $::env(SLOW_LIBS) {
   read_liberty $library
 }
