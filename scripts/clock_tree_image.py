@@ -1,7 +1,8 @@
 # openroad -python scripts/clock_tree_image.py DATABASE IMAGE [SIZE]
 # core_clk's tree as straight lines from each clock cell to the clock cells it drives, coloured by the driver: tree
 # buffers blue, the balance's delay cells red, clock gates green; gates and delay cells are marked, register and SRAM
-# clock pins are grey dots, SRAMs and pads outlines
+# clock pins are grey dots, SRAMs and pads outlines. A routed net on a non-default rule (the trunk) is drawn along
+# its wire in dark blue instead.
 import struct
 import sys
 import zlib
@@ -9,7 +10,7 @@ import zlib
 import numpy
 import odb
 
-COLOURS = {"tree": (40, 90, 200), "delay": (220, 30, 30), "gate": (20, 150, 60), "sink": (150, 150, 150),
+COLOURS = {"trunk": (10, 20, 110), "tree": (40, 90, 200), "delay": (220, 30, 30), "gate": (20, 150, 60), "sink": (150, 150, 150),
            "macro": (90, 90, 90), "pad": (170, 170, 170)}
 
 
@@ -36,6 +37,26 @@ def kind_of(inst):
     if master.startswith("sg13g2_IOPad"):
         return "pad"
     return None
+
+
+# the segments of a routed wire, as pairs of image points
+def wire_segments(wire, point):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    segments = []
+    last = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return segments
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            last = None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            x, y = (decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext())[:2]
+            if last is not None:
+                segments.append((point(*last), point(x, y)))
+            last = (x, y)
 
 
 def main():
@@ -76,6 +97,7 @@ def main():
     nets = [port.getNet()]
     seen = set()
     lines = []
+    routes = []
     sinks = []
     marks = []
     while nets:
@@ -84,6 +106,9 @@ def main():
             continue
         seen.add(net.getId())
         driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        routed = net.getNonDefaultRule() is not None and net.getWire() is not None
+        if routed:
+            routes.extend(wire_segments(net.getWire(), point))
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
                 continue
@@ -92,7 +117,7 @@ def main():
             if kind is None:
                 sinks.append(point(*inst.getLocation()))
                 continue
-            if driver is not None:
+            if driver is not None and not routed:
                 origin = driver.getInst().getLocation()
                 lines.append((point(*origin), point(*inst.getLocation()), kind_of(driver.getInst()) or "tree"))
             if kind in ("gate", "delay"):
@@ -102,6 +127,9 @@ def main():
                     nets.append(output.getNet())
     for x, y in sinks:
         pixels[max(y - 1, 0):y + 1, max(x - 1, 0):x + 1] = COLOURS["sink"]
+    for start, end in routes:
+        for offset in (0, 1):
+            line((start[0] + offset, start[1]), (end[0] + offset, end[1]), COLOURS["trunk"])
     for order in ("tree", "gate", "delay", "pad"):
         for start, end, kind in lines:
             if kind == order:
@@ -111,7 +139,8 @@ def main():
     write_png(image, pixels)
     counts = {kind: sum(1 for line_ in lines if line_[2] == kind) for kind in ("tree", "gate", "delay")}
     print(f"clock_tree_image: {len(seen)} core_clk nets, {len(sinks)} sinks, {counts['tree']} tree, "
-          f"{counts['gate']} gate and {counts['delay']} delay-chain branches drawn into {image}")
+          f"{counts['gate']} gate and {counts['delay']} delay-chain branches and {len(routes)} trunk wire segments "
+          f"drawn into {image}")
 
 
 main()
