@@ -283,7 +283,7 @@ Release 1.2 failed electrical on one ECO hold cell (hold20004 drove 311.2 fF aga
    * - R42
      - Chains that end on a delay cell. A chain that feeds one or two clock cells no longer ends in a buf_4, so R32's premise is gone. The last delay cell drives a trunk net with twice the width to the next buffers, and nothing reports its slew or load, while the chain's cell delays assume a sharp input.
      - medium
-     - Open. Covered by the release run's electrical and clock-pin slew checks; the development build's clock-pin slew at global route was 0.335 ns against 0.325 ns for the stock tree.
+     - Closed by release 1.4's run: clock-pin slew 85.6 ps at sign-off, and the electrical check's only misses lie on one signal net (runs/release-1.4).
      - worst slew and load at the clkdelay outputs in the clock-tree log; sign-off clock-pin slew
    * - R43
      - The offset entry's reason. clock_latency.py reads the intended offset from "about N ns ahead of", which the new reason no longer contains, so the offset table now prints "not stated" and R25's cover is lost without a failure. The 1.55 ns is release 1.2's figure. On the final development build the output branch averaged 2.467 ns on the global routes at the slow corner, against core_clk registers at 4.000 to 4.565 ns.
@@ -313,12 +313,12 @@ Release 1.2 failed electrical on one ECO hold cell (hold20004 drove 311.2 fF aga
    * - R48
      - Leaf buffers checked at the driver. The buf_8 leaves are kept when the slew at their own output is under 0.15 ns, not at the far register clock pins, and all 1,139 were kept small on the development build.
      - low
-     - Open. Covered by the release run's clock-pin slew check.
+     - Closed by release 1.4's run: all 1,326 leaf buffers were set to buf_8 (4_1_cts.log), and sign-off read a clock-pin slew of 85.6 ps.
      - sign-off clock-pin slew at the slow corner
    * - R49
      - The spread stop runs on the placement estimate. The final development build read 0.467 ns there and 0.565 ns on the global routes, and two trial variants read 0.46 and 0.49 ns against 0.74 ns. balance_check_spread and balance_report also end in a Tcl error, not FLW 712, when a clock has no register left to judge.
      - low
-     - Open. The release record gives the spread on the sign-off extraction beside the estimate.
+     - Closed by release 1.4's run: the balance's estimate read 0.435 ns and the sign-off extraction of the final database 0.642 ns, so the stop's estimate was 0.21 ns optimistic there, and clock_latency.py fails on it (runs/release-1.4).
      - clock_latency.py on the routed database; test_clock_scripts.py
 
 Release 1.4: the balanced tree through the ECO
@@ -393,17 +393,17 @@ The balanced tree's whole run of release 1.3 (rel13) stopped after the ECO's fir
    * - R61
      - The trunk is routed again after the last timing repair. The repair saw the clock through the extraction read at the round's start, and the second round routes the trunk once more with nothing repairing after it, so every register's latency moves unmeasured by the ECO, and the 0.02 ns guard assumes untouched endpoints.
      - high
-     - Open. The trunk nets follow their own guides again, so their routes change little, but nothing bounds the change before sign-off. eco_check.tcl's extraction after the second round and sign-off hold at every corner judge it, and the release record gives the measured endpoints' loss from 6_eco_margin.log.
+     - Open. In release 1.4's run the measured endpoints lost up to 0.038 ns against the 0.02 ns guard, with no hold miss (sign-off hold +0.034 ns), but the core_clk spread read 0.642 ns after the ECO, and one signal net took a long route in the second round (electrical fails), so the reroute needs a check of spread and slew after it.
      - 6_eco_margin.log and sign-off hold of the release run
    * - R62
      - Antenna repair can end with violations and no error. Each round routes the trunk from nothing again, so diodes placed for one route stand on another, and the loop stops after five rounds whatever the check says.
      - medium
-     - Open. Sign-off's antenna check judges the result; the release record reads the rounds from the ECO logs.
+     - Answered by release 1.4's run: two antenna repair rounds in the first ECO round and one in the second, with no violation left, and sign-off's antenna check passed.
      - "antenna repair rounds" in 6_eco.log and 6_eco2.log; sign-off antenna
    * - R63
      - Router violations are not read. Each detailed route writes 6_eco_drc.rpt and nothing checks it.
      - medium
-     - Open. Sign-off's DRC judges the layout; the release record reads the last violation count of each ECO log.
+     - Open. In release 1.4's run every ECO route ended with 0 router violations, and sign-off's DRC found one Metal2 spacing marker between signal nets (runs/release-1.4).
      - "Number of violations" in the ECO logs; sign-off drc
    * - R64
      - A rule net on a port would escape both checks, since the unrouted check skips nets with a port and the open-net check skips nets without a wire.

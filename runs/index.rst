@@ -27,6 +27,7 @@ tree-1       e2ca909  4      global route  +0.187   0        -0.217 0          n
 rel13        285de32  4      routed, ECO   +0.577   0        -0.291 0          0     n/a           :doc:`release-1.3`
 release-1.3  285de32  4      sign-off      +0.207   0        +0.107 0          0     1,178,300     :doc:`release-1.3`
 eco-3        6ae79a3  4      ECO round 1   +0.577   0        -0.291 n/a        0     n/a           :doc:`release-1.4`
+release-1.4  9a7ae14  4      sign-off      +0.162   0        +0.034 0          0     1,123,580     :doc:`release-1.4`
 ============ ======== ====== ============= ======== ======== ====== ========== ===== ============= ==============================
 
 "not" means that hold was not repaired or judged at that stage. The rows "route-2 ECO", "signoff-1" and "signoff-2" give the sign-off command's reading (slow corner, hold included), since the ECO stage has no report of its own after routing; the hold of signoff-1 and signoff-2 is the shift-mode scan-input hold at the slow corner, and their area is the sign-off command's cell and macro area; signoff-3 gives its shift-mode hold at the slow corner and the sign-off command's cell area. signoff-1 was built from a clean checkout and judged by one whole sign-off run; signoff-2 is the ECO of 41dff93 on the same routed database, judged by one whole sign-off run started by hand. DRC is the detailed router's count of violations; the kit's DRC deck on route-1 found only fill density markers, listed in its record.

@@ -60,3 +60,90 @@ The typical and slow corners read 0.119 and 0.167 ns at the 99th percentile afte
 The ECO keeps its 0.15 ns margin for the endpoints that it changes. An endpoint that the extraction measured at 0.02 ns or more, and whose slack no repair of the round has moved by more than 1 ps, is left out of its hold repair, since its slack is the extraction's and not an estimate. The set is taken again before every hold repair. The guard of 0.02 ns is not a measured figure; scripts/eco_hold_margin.py prints the measured endpoints' loss after every ECO (below).
 
 Hold cells in rel14: 434 after the tree and 845 after global route, against 68 in rel13's flow. In the first attempt's ECO, the first round added 50 and 3 hold cells and took the wires of 148 nets (rel13's first round: 2,338 hold cells, 156 copies and 2,265 nets), and the second round, whose extraction read a worst hold slack of +0.034 ns, added none. The first round's extraction left 1,364 measured endpoints out of its repair. Their loss from the round's start to the next extraction was at most 0.038 ns at the fast corner (99th percentile 0.013 ns), and 0.023 ns in the second round, over the guard, but no endpoint read a hold miss on the second round's extraction at any corner (scripts/eco_hold_margin.py on the first attempt's dumps).
+
+The run
+-------
+
+rel14's first attempt took 2 h 8 min to the end of its ECO stage: synthesis to the routed and filled database 67 min (global route 11.5, detailed route 46), the ECO 61 min. The resumed make kept those stages and took 68 min for the ECO, 8 min for its GDS and about an hour for the sign-off command with the project's scripts beside it. Both ECO runs gave the same figures. Before the ECO, the routed database read +0.134 ns of setup at the slow corner in func and in mbist on the sign-off extraction (flow/setup_before_eco.tcl), and -0.010 ns of hold at the fast corner. Every detailed route of the ECO ended with 0 router violations, the first round needed two antenna repair rounds and the second one, and after each round flow/open_nets.tcl found 0 open nets. The second round's extraction read +0.034 ns of hold, so it added no hold cell. eco_check.tcl found no delay cell over its limit less 20%.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF FAIL lomond_pcp (not signed off): 23 passed; failed: gatesim, size, equiv, routing, drc, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+This is the line of ``signoff run --release`` with its own --out on the same database. A script started it as soon as the ECO's GDS stage ended, before the make target had written the synthesis netlist without buffers (synth-netlist), so gatesim, size and equiv could not run (``error run: files.synth: there is no file .../1_synth_unbuffered.v``). They are not design failures, but the release bars were not read whole. The make target's own sign-off run, which started after that netlist, reads:
+
+::
+
+    SIGNOFF FAIL lomond_pcp (not signed off): 26 passed; failed: drc, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+The design fails two checks besides the tool row:
+
+::
+
+    FAIL  electrical   25 of 28 items passed, 138 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst _141044_/C1 2.857 ns (at most 2.507), _141042_/Y 2.854 ns (at most 2.507)
+    FAIL  drc          3 of 4 items passed, 1258 s
+            fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1774.08, 1404.36) in lomond_pcp
+
+The slew pins are both ends of one net, _061364_, from an o21ai_1 at (1897.0, 1069.7) um to an a221oi_1 at (1870.6, 1447.7) um, whose wire is 1,209.6 um long: it runs round the SRAM column's end, three times the distance between its pins. The ECO upsizes such a driver from the extraction at the start of each round, and found none at the start of the second round, so the net took its long route in the second round's detailed route, which routes the trunk again and rips up its neighbours, with no check of slew after it. eco_check.tcl checks only the delay cells' load. The Metal2 spacing marker lies between the signal nets net19012, _064616_ and net14489, which the router reported clean. Neither was repaired: the release run ended too late in this round of work for an ECO on its database and a second sign-off.
+
+The routing item is the tool row of signoff/pending, unchanged (49 signal ports at their TopMetal2 bond pads). The record item compares this run with release 1.3's runs/signoff.csv, whose figures it was meant to beat: power 73.34 against 76.94 mW, cell area 1,123,580 against 1,178,300 um2, and 2,570 excepted endpoints against 2,594. runs/signoff.csv keeps release 1.3's figures, since release 1.3 stays the chip.
+
+Targets
+-------
+
+Slow corner unless named. Release 1.3's figures are those of stock13, its stock-tree run.
+
+================================== ================ ====================== ============================== ==========
+Target                             Limit            release 1.3 (stock13)  release 1.4 (rel14)            Status
+================================== ================ ====================== ============================== ==========
+make signoff verdict               OPEN, tool row   OPEN, 28 passed        FAIL: drc, electrical          missed
+project scripts                    all pass         delay_cells, clock     delay_cells, clock fail        missed
+full-load standard-cell power      at most 51.0 mW  53.84 mW               50.21 mW                       met
+half aperture / full               at most 0.590    0.591                  0.589                          met
+idle / full                        at most 0.058    0.057                  0.060                          missed
+core_clk register spread, func     at most 0.5 ns   2.532 ns               0.642 ns                       missed
+converter FIFO with its writers    same branch      no                     within 0.04 ns                 met
+port_skew.py capture window        at most 0.4 ns   0.384 ns               0.383 ns                       met
+setup before the ECO, func, mbist  at least 0       -0.279 ns              +0.134 ns, +0.134 ns           met
+setup after the ECO                at least +0.2 ns +0.207 ns              +0.162 ns                      missed
+hold, every corner and mode        at least 0       +0.107 ns              +0.034 ns                      met
+hold cells, flow and ECO           under 3,234      3,234                  1,332 (1,279 + 53)             met
+hold cells, delay_cells.py bar     at most 600      3,234                  1,332                          missed
+ECO cells beyond scan and output   a few dozen      1,116 and 2 relieved   53 hold cells, 6 upsized       met
+================================== ================ ====================== ============================== ==========
+
+Power is power_ratios.py's at the typical corner (full load 50.211, half aperture 29.585 and idle 3.006 mW). The idle ratio rose because full-load power fell by 3.6 mW and idle power by only 0.09 mW. Full-load clock power by origin (scripts/clock_power.py on power_ratios.py's instance tables, mW):
+
+================================ ================= =================
+Origin                           stock13 final     rel14 final
+================================ ================= =================
+tree buffers                     21.86             17.72
+clock gates                      0.56              0.48
+balance cells                    0                 0.92
+flow and ECO hold cells          0.77              0.31
+registers (whole flops)          20.26             20.30
+================================ ================= =================
+
+The spread on the sign-off extraction of the final database is 0.642 ns (clock_latency.py), against 0.435 ns on the balance's own estimate after the tree and 0.447 ns on rel13's routed database before its ECO. The widest branches are the estimator's behind u_cg_comb. The spread of rel14's own routed database before the ECO was not measured, so how much of the growth came from the ECO's routes of the trunk from nothing is not known:
+
+::
+
+    core_clk    8332   3.738   3.942   4.380   0.642  8332 rise, 24 offset registers apart
+    u_core.u_cg_band_3     u_core.u_band_3.u_ddc.u_cg_capture                  55   3.738   3.751   3.773   0.035
+    u_core.u_cg_comb       u_core.u_phase.g_band[1].u_cg_band                 128   3.888   3.999   4.380   0.492
+    u_core.u_cg_comb       u_core.u_phase.g_band[3].u_cg_band                 128   4.052   4.093   4.222   0.171
+    -                      u_core.u_capture.u_cap_gate > u_core.u_fifo.g_entry[2].u_entry_gate    97   2.272   2.287   2.302   0.030
+    -                      u_core.u_capture.u_cap_gate > u_core.u_capture.u_half_gate             49   2.247   2.264   2.293   0.046
+
+The SRAM clock pins stand 1.243 to 1.438 ns ahead of the latest register (aimed 0.90). Clock-pin slew read 85.6 ps and the sign-off port-register skew 0.370 ns. Hold cells by origin (delay_cells.py): converter capture chains 65, scan inputs 24, output bus 58, flow hold repair 1,279, ECO round 1 53, round 2 none; the balance's clock branch delays, 469, are counted apart.
+
+Decision
+--------
+
+The balanced tree reached a verdict and met the power it was carried for, but the verdict is FAIL on two checks that release 1.3 passes, so release 1.3 stays the chip and runs/signoff.csv keeps its figures. The stock tree with the balanced tree's leaf sizing was not built, since the balanced tree did reach a verdict under 51.0 mW, and no time was left for another whole run. The next steps are an ECO on rel14's routed database for the one long net and the Metal2 marker, a slew check after the ECO's last route, a spread check after it, and a run of the trunk routes that keeps them from lengthening.
+
+Not run or not checked: a whole run from an empty folder at 9a7ae14 itself; the release bars with gatesim, size and equiv (the make target's run passed all three); a stock tree with buf_8 leaves; a balance on the routed database; the estimator's late branch; a chain order for the scan-shift hops. The guard of 0.02 ns for measured endpoints was exceeded (0.038 ns) without a hold miss, and the round-2 estimate's worst optimism, 0.170 ns at the fast corner, exceeded the 0.15 ns margin without a miss.

@@ -4,17 +4,42 @@ Lomond-PCP is an eight-element coded-excitation pulse-compression processor for 
 
 <img src="doc/images/lomond_pcp_final.png" width="360" alt="final lomond_pcp">
 
-The picture shows the final chip of release 1.3 after its ECO, drawn by scripts/layout_image.py from the final DEF: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, the reference SRAM on the west floor, and the filled core. doc/images/lomond_pcp_placed.png shows the floor before the clock tree, with the standard cells visible.
+The picture shows the final chip of release 1.4 after its ECO, drawn by scripts/layout_image.py from the final DEF of its run rel14: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, the reference SRAM on the west floor, and the filled core. doc/images/lomond_pcp_placed.png shows the floor before the clock tree, with the standard cells visible.
 
-**Sign-off status: SIGNOFF OPEN, with only the tool row open, for release 1.3.** Release 1.3 is commit ac3e358. Its run, stock13, was one `make signoff NUM_CORES=6 CLOCK_BALANCE=0` in a fresh clone at 285de32 with an empty build folder and an empty HOME, from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts, then `signoff run --release` on the same database (runs/release-1.3.rst). ac3e358 makes CLOCK_BALANCE = 0 the default and changes nothing else that a stage reads, and no run was made at ac3e358 itself. The make target's verdict is `SIGNOFF OPEN lomond_pcp (not signed off): 28 passed; open: routing`, and the release bars read `28 passed; failed: routing, record`, where record compared this run with release 1.2's figures in runs/signoff.csv, which now holds this run's. The one open item is `lomond_pcp:routing:top_layer`, the tool row below. Setup, hold, slew, capacitance, clock-pin slew, port skew, crossings, IR, DRC, LVS and antennas are met. Every project script passes except clock_latency.py (register spread 2.532 ns against 0.5) and delay_cells.py (3,234 hold cells against 600), which keep their bars, so the make target exits non-zero. The design is therefore not signed off in the command's sense (only SIGNOFF PASS is), and the tool row stays open with its stand-in. Release 1.1 (f236162) gave the same verdict on the same routed database before its ECO, and releases 1.0 and 1.2 are unchanged. runs/signoff.csv holds the figures of release 1.3's run. Release 1.4, which carries the balanced clock tree through the ECO (CLOCK_BALANCE = 1 by default since 393f608), is recorded in runs/release-1.4.rst; release 1.3 remains the chip until that record gives a verdict.
+**Sign-off status: SIGNOFF OPEN, with only the tool row open, for release 1.3.** Release 1.3 is commit ac3e358. Its run, stock13, was one `make signoff NUM_CORES=6 CLOCK_BALANCE=0` in a fresh clone at 285de32 with an empty build folder and an empty HOME, from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts, then `signoff run --release` on the same database (runs/release-1.3.rst). ac3e358 makes CLOCK_BALANCE = 0 the default and changes nothing else that a stage reads, and no run was made at ac3e358 itself. The make target's verdict is `SIGNOFF OPEN lomond_pcp (not signed off): 28 passed; open: routing`, and the release bars read `28 passed; failed: routing, record`, where record compared this run with release 1.2's figures in runs/signoff.csv, which now holds this run's. The one open item is `lomond_pcp:routing:top_layer`, the tool row below. Setup, hold, slew, capacitance, clock-pin slew, port skew, crossings, IR, DRC, LVS and antennas are met. Every project script passes except clock_latency.py (register spread 2.532 ns against 0.5) and delay_cells.py (3,234 hold cells against 600), which keep their bars, so the make target exits non-zero. The design is therefore not signed off in the command's sense (only SIGNOFF PASS is), and the tool row stays open with its stand-in. Release 1.1 (f236162) gave the same verdict on the same routed database before its ECO, and releases 1.0 and 1.2 are unchanged. runs/signoff.csv holds the figures of release 1.3's run. Release 1.4, which carries the balanced clock tree through the ECO (CLOCK_BALANCE = 1 by default since 393f608), fails electrical on two slew pins of one net and drc on one Metal2 spacing marker (runs/release-1.4.rst), so release 1.3 remains the chip.
+
+## Release 1.4
+
+Release 1.4 carries the balanced clock tree through the ECO. The ECO now routes every net on a non-default rule from nothing before each detailed route, since the router cut 261 of the clock nets whose wide-rule wires it read back from a routed database, and it checks every routed net for a wire that leaves a pin apart (flow/open_nets.tcl). Hold is repaired in the flow after the tree (0.06 ns) and after global route (0.11 ns), margins measured as the 95th and 99th percentiles of each stage's optimism against the sign-off extraction, and the ECO leaves out of its repair the endpoints that the extraction measured at 0.02 ns or more (design review R50 to R66). Its run, rel14, built 6ae79a3 in a fresh clone, stopped in the ECO's report script after both rounds, and was resumed in the same build folder at 9a7ae14, which fixes that script only (runs/release-1.4.rst).
+
+<img src="doc/images/clock_tree.png" width="320" alt="core_clk tree of release 1.4">
+
+The picture, drawn by scripts/clock_tree_image.py from release 1.4's final database, shows core_clk's tree: the trunk nets along their routed wires in dark blue, the remaining branches as straight lines from each clock cell to the cells it drives, balance delay cells red, gates green, register and SRAM clock pins grey.
+
+| Target | Limit | release-1.3 (stock13) | release-1.4 (rel14) | Status |
+|---|---|---|---|---|
+| make signoff verdict | OPEN, tool row only | OPEN, 28 passed | FAIL, 26 passed: drc, electrical; open: routing | missed |
+| Project scripts | all pass | delay_cells, clock_latency fail | clock_latency (0.642 ns), delay_cells (1,332) fail | missed |
+| Full-load standard-cell power | at most 51.0 mW | 53.84 mW | 50.21 mW (power_ratios.py) | met |
+| Half aperture / full load | at most 0.590 | 0.591 | 0.589 | met |
+| Idle / full load | at most 0.058 | 0.057 | 0.060 (3.006 of 50.21 mW) | missed |
+| core_clk register spread, slow, func | at most 0.5 ns | 2.532 ns | 0.642 ns (clock_latency.py); 0.447 ns in rel13 before its ECO | missed |
+| Capture window | at most 0.4 ns | 0.384 ns | 0.383 ns (port_skew.py) | met |
+| Setup before the ECO, func and mbist | at least 0 | -0.279 ns | +0.134 and +0.134 ns (setup_before_eco.tcl) | met |
+| Setup after the ECO | at least +0.2 ns | +0.207 ns | +0.162 ns (sign-off) | missed |
+| Hold, every corner and mode | at least 0 | +0.107 ns | +0.034 ns (sign-off) | met |
+| Hold cells of the flow and the ECO | fewer than 3,234; 600 | 3,234 | 1,332: 1,279 flow, 53 ECO (delay_cells.py) | fewer met, 600 missed |
+| Cells the ECO adds beyond scan and output | a few dozen | 1,116 and 2 relieved | 53 hold cells, 6 drivers upsized | met |
+
+Full-load clock power by origin, from power_ratios.py's instance tables (scripts/clock_power.py, mW): tree buffers 17.72 against 21.86 in release 1.3, clock gates 0.48 against 0.56, balance cells 0.92 against 0, hold cells 0.31 against 0.77, registers 20.30 against 20.26.
+
+The power targets that the balanced tree was carried for are met, and the ECO now keeps its clock nets whole with a few dozen cells. The core_clk spread grew from 0.447 ns on rel13's routed database to 0.642 ns after the ECO, mostly inside the estimator's branches behind u_cg_comb (3.888 to 4.380 ns for g_band[1]), and the converter FIFO entries stay within 0.04 ns of the half-word registers that write them. The hold cells are fewer than half of release 1.3's, but over the 600 bar, since 1,019 of the 1,408 endpoints under the ECO's margin before the ECO were scan-shift hops, which the flow's repair fills. The release still fails: the second ECO round's detailed route gave one net a 1,210 um detour round the SRAM column with its weak driver (slew 2.86 ns against 2.51), and left one Metal2 spacing marker that the router did not see. Both need an ECO on the routed database and another sign-off run, which did not fit this round of work.
 
 ## Release 1.3
 
 Release 1.3 fixes release 1.2's electrical failure in the ECO and makes the clock tree's third attempt. The ECO holds every delay cell to its Liberty limit less CAP_MARGIN, gives each street or band of a hold cell's loads its own copy, stops by name on a delay cell still over its limit, checks the routed result on a sign-off extraction, and repairs hold with a margin of 0.15 ns, the last round's measured optimism of 0.127 ns with a guard (runs/eco-2.rst, design review R39 to R49). The balanced tree now routes its trunk nets on a wide rule on Metal4 and Metal5, uses buf_8 leaves and balances adc_clk too (runs/tree-1.rst). Its whole run, rel13, met the 0.5 ns spread on the sign-off extraction (0.447 ns) with setup +0.577 ns and 49.78 mW before the ECO, but the ECO's reroute left 250 clock nets open (the count of sign-off's parasitics check) and the stage stopped. The release therefore carries the stock tree, with the balance kept in the flow behind CLOCK_BALANCE = 1.
 
-<img src="doc/images/clock_tree.png" width="320" alt="core_clk tree of release 1.3">
-
-The picture, drawn by scripts/clock_tree_image.py from release 1.3's final database, shows core_clk's stock tree as straight lines from each clock cell to the clock cells it drives: tree buffers blue, gates green, register and SRAM clock pins grey.
+Release 1.3's clock tree picture, drawn from its final database, showed core_clk's stock tree as straight lines from each clock cell to the clock cells it drives; the picture above is release 1.4's.
 
 | Target | Limit | release-1.1 (f236162) | release-1.2 (a75b007) | release-1.3 (stock13) | Status |
 |---|---|---|---|---|---|
