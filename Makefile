@@ -130,14 +130,16 @@ gds: final
 
 # ECO on the routed database: the sign-off command's extraction of it at each corner, delay cells on the output bus
 # (fast corner) and on the scan inputs (slow corner, shift mode), then setup and hold repair at the three corners.
-# A second round repairs the first's routed database from its own extraction.
+# A second round repairs the first's routed database from its own extraction, and a third runs only where the second's
+# extraction shows a slew or capacitance pin over its limit.
 ECO_PARASITICS = $(WORK)/eco_parasitics/$(VARIANT)
 ECO_FIRST = $(WORK)/results/ihp-sg13g2/lomond_pcp/$(VARIANT)_eco1
 ECO_CHECK = $(WORK)/results/ihp-sg13g2/lomond_pcp/$(VARIANT)_eco2
+ECO_THIRD = $(WORK)/results/ihp-sg13g2/lomond_pcp/$(VARIANT)_eco3
 ECO_SETTINGS = SLOW_LIBS="$(SLOW_LIBS)" TYP_LIBS="$(TYP_LIBS)" FAST_LIBS="$(FAST_LIBS)" CAP_MARGIN=$(CAP_MARGIN) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 eco: final
-	mkdir -p $(ECO_RESULTS) $(ECO_FIRST) $(ECO_CHECK)
+	mkdir -p $(ECO_RESULTS) $(ECO_FIRST) $(ECO_CHECK) $(ECO_THIRD)
 	$(STAGE) eco --after final --output $(ECO_RESULTS)/6_1_fill.odb \
 		--files flow/eco_outputs.tcl flow/eco_scan.tcl flow/eco.tcl flow/eco_clocks.tcl flow/eco_loads.tcl flow/eco_check.tcl \
 		flow/route_layers.tcl flow/set_rc.tcl flow/open_nets.tcl scripts/eco_hold_margin.py --settings CAP_MARGIN=$(CAP_MARGIN) CLOCK_BALANCE=$(CLOCK_BALANCE) -- \
@@ -166,16 +168,38 @@ eco: final
 			> $(LOGS)/6_eco_check_parasitics.log 2>&1 && \
 		DATABASE=$(ECO_CHECK)/6_final.odb SLOW_SPEF=$(ECO_PARASITICS)_eco2/parasitics/slow_1p08V_125C.spef \
 			TYP_SPEF=$(ECO_PARASITICS)_eco2/parasitics/typ_1p20V_25C.spef \
-			FAST_SPEF=$(ECO_PARASITICS)_eco2/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) \
+			FAST_SPEF=$(ECO_PARASITICS)_eco2/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) ELECTRICAL=$(ECO_CHECK)/6_electrical.txt \
 			HOLD_SLACKS=$(ECO_CHECK)/6_hold_extracted.txt $(OPENROAD) flow/eco_check.tcl > $(LOGS)/6_eco_check.log 2>&1 && \
+		rm -f $(ECO_THIRD)/6_final.odb $(LOGS)/6_eco3*.log && \
+		if [ -s $(ECO_CHECK)/6_electrical.txt ]; then \
+			ECO_ROUND=3 DATABASE=$(ECO_CHECK)/6_final.odb SCAN_PLAN=$(ECO_FIRST)/no_scan_plan.txt \
+				SLOW_SPEF=$(ECO_PARASITICS)_eco2/parasitics/slow_1p08V_125C.spef \
+				TYP_SPEF=$(ECO_PARASITICS)_eco2/parasitics/typ_1p20V_25C.spef \
+				FAST_SPEF=$(ECO_PARASITICS)_eco2/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) HOLD_SLACKS=$(ECO_THIRD)/6_hold_estimate.txt \
+				HOLD_START=$(ECO_THIRD)/6_hold_start.txt HOLD_MEASURED=$(ECO_THIRD)/6_hold_measured.txt \
+				OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco3.log 2>&1 && \
+			cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_THIRD)/6_final.odb && \
+			signoff run signoff/lomond_pcp.toml --only parasitics -D eco=$(VARIANT)_eco3 --out $(ECO_PARASITICS)_eco3 \
+				> $(LOGS)/6_eco3_parasitics.log 2>&1 && \
+			DATABASE=$(ECO_THIRD)/6_final.odb SLOW_SPEF=$(ECO_PARASITICS)_eco3/parasitics/slow_1p08V_125C.spef \
+				TYP_SPEF=$(ECO_PARASITICS)_eco3/parasitics/typ_1p20V_25C.spef \
+				FAST_SPEF=$(ECO_PARASITICS)_eco3/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) ELECTRICAL=$(ECO_THIRD)/6_electrical.txt \
+				HOLD_SLACKS=$(ECO_THIRD)/6_hold_extracted.txt $(OPENROAD) flow/eco_check.tcl > $(LOGS)/6_eco3_check.log 2>&1; \
+		fi && \
 		$(PYTHON) scripts/eco_hold_margin.py --estimate $(ECO_FIRST)/6_hold_estimate.txt \
 			--extracted $(ECO_RESULTS)/6_hold_start.txt --label "round 1" --estimate $(ECO_RESULTS)/6_hold_estimate.txt \
 			--extracted $(ECO_CHECK)/6_hold_extracted.txt --label "round 2" --margin 0.15 \
 			--measured $(ECO_FIRST)/6_hold_measured.txt --start $(ECO_FIRST)/6_hold_start.txt \
 			--measured $(ECO_RESULTS)/6_hold_measured.txt --start $(ECO_RESULTS)/6_hold_start.txt --guard 0.02 > $(LOGS)/6_eco_margin.log 2>&1 && \
+		if [ -f $(ECO_THIRD)/6_final.odb ]; then \
+			$(PYTHON) scripts/eco_hold_margin.py --estimate $(ECO_THIRD)/6_hold_estimate.txt \
+				--extracted $(ECO_THIRD)/6_hold_extracted.txt --label "round 3" --margin 0.15 \
+				--measured $(ECO_THIRD)/6_hold_measured.txt --start $(ECO_THIRD)/6_hold_start.txt --guard 0.02 \
+				>> $(LOGS)/6_eco_margin.log 2>&1; \
+		fi && \
 		cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc' || { tail -n 20 $(LOGS)/6_eco*.log; exit 1; }
-	grep -h "^Output\|^Scan\|^ECO\|^Clocks\|^worst" $(LOGS)/6_eco_outputs.log $(LOGS)/6_eco_scan.log $(LOGS)/6_eco.log \
-		$(LOGS)/6_eco2.log $(LOGS)/6_eco_check.log
+	grep -hs "^Output\|^Scan\|^ECO\|^Clocks\|^worst" $(LOGS)/6_eco_outputs.log $(LOGS)/6_eco_scan.log $(LOGS)/6_eco.log \
+		$(LOGS)/6_eco2.log $(LOGS)/6_eco_check.log $(LOGS)/6_eco3.log $(LOGS)/6_eco3_check.log || true
 	cat $(LOGS)/6_eco_margin.log
 
 eco-gds: eco

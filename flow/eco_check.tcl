@@ -1,5 +1,5 @@
 # openroad flow/eco_check.tcl with DATABASE, SLOW_SPEF, TYP_SPEF, FAST_SPEF, SLOW_LIBS, TYP_LIBS, FAST_LIBS,
-# CAP_MARGIN and HOLD_SLACKS set
+# CAP_MARGIN, HOLD_SLACKS and ELECTRICAL set
 define_corners slow typ fast
 foreach corner {slow typ fast} {
   foreach library $::env([string toupper $corner]_LIBS) {
@@ -38,6 +38,33 @@ foreach entry [lsort -real -decreasing -index 1 $near] {
   }
 }
 puts "ECO check: [llength $near] delay cells over their limit less $::env(CAP_MARGIN)%, [llength $failed] over the limit"
+
+# slew and capacitance on the extraction
+# The ECO's repair reads the global routes, so a net that its detailed route takes round an SRAM column is seen here
+# first. The pins go to ELECTRICAL, and make runs another round on them. The output pads' board load is judged by
+# sign-off against the pad's tables, not here.
+with_output_to_variable text {
+  report_check_types -max_slew -max_capacitance -violators
+}
+set electrical {}
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit value slack]} {
+    if {[string match *VIOLATED* $line]} {
+      error "ECO check: slew or capacitance line not read: $line"
+    }
+    continue
+  }
+  if {[string match u_pad_out_*/pad $name] || [string match u_pad_ring_dout*/pad $name]} continue
+  if {[llength [get_ports -quiet $name]] == 1} continue
+  lappend electrical [list $name $limit $value]
+}
+set file [open $::env(ELECTRICAL) w]
+foreach entry $electrical {
+  puts $file [join $entry " "]
+  puts "ECO check: [lindex $entry 0] at [lindex $entry 2] against [lindex $entry 1]"
+}
+close $file
+puts "ECO check: [llength $electrical] slew or capacitance pins over their limit"
 
 # hold slack of the extraction, to compare with the ECO's last estimate
 write_hold_slacks $::env(HOLD_SLACKS) {fast typ slow} 0.3

@@ -3,8 +3,9 @@ module mbist_engine (
   input  logic       rst_n,
   input  logic       cmd_mbist_start,
   input  logic       ctrl_mbist_en,
+  input  logic       ctrl_core_rst,
   input  logic [2:0] seq_state,
-  input  logic       streaming,
+  input  logic       stream_busy,
   input  logic [8:0] sram_fail,
   output logic [8:0] bist_sel,
   output logic       bist_men,
@@ -100,10 +101,22 @@ module mbist_engine (
       mbist_busy <= 1'b0;
       mbist_done <= 1'b0;
       mbist_fail <= 9'd0;
+    end else if (ctrl_core_rst && (state != IDLE)) begin
+      // CORE_RST holds the collars in reset, so it ends a test that waits or runs
+      state <= IDLE;
+      bist_sel <= 9'd0;
+      bist_men <= 1'b0;
+      bist_wen <= 1'b0;
+      bist_ren <= 1'b0;
+      bist_clear <= 1'b0;
+      mbist_clk_req <= 9'd0;
+      mbist_busy <= 1'b0;
+      mbist_done <= 1'b0;
+      mbist_fail <= 9'd0;
     end else begin
       case (state)
         IDLE: begin
-          if (cmd_mbist_start && ctrl_mbist_en) begin
+          if (cmd_mbist_start && ctrl_mbist_en && !ctrl_core_rst) begin
             state <= WAIT;
             current <= 9'd1;
             mbist_busy <= 1'b1;
@@ -117,7 +130,7 @@ module mbist_engine (
           if (!ctrl_mbist_en) begin
             state <= IDLE;
             mbist_busy <= 1'b0;
-          end else if ((seq_state == 3'd0) && !streaming) begin
+          end else if ((seq_state == 3'd0) && !stream_busy) begin
             state <= PREPARE;
             mbist_clk_req <= current;
           end

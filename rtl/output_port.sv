@@ -5,8 +5,10 @@ module output_port (
 
   input  logic        word_valid,
   input  logic        word_first,
+  input  logic        word_last,
   input  logic [11:0] word_data,
   output logic        out_phase,
+  output logic        frame_sent,
 
   output logic        out_clk,
   output logic [11:0] out_data,
@@ -47,6 +49,15 @@ module output_port (
       out_data <= word_valid ? word_data : 12'd0;
       out_frame <= word_valid && word_first;
       out_valid <= word_valid;
+    end
+  end
+
+  // a frame is counted once its last word is in the output registers, which CORE_RST leaves alone
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_sent <= 1'b0;
+    end else begin
+      frame_sent <= !out_clk && word_valid && word_last;
     end
   end
 

@@ -142,10 +142,11 @@ module pcp_core #(
   logic             out_phase;
   logic             word_valid;
   logic             word_first;
+  logic             word_last;
   logic [11:0]      word_data;
   logic             streaming;
   logic             stream_first_word;
-  logic             frame_done;
+  logic             frame_sent;
   logic [3:0]       stream_bands;
 
   // mbist
@@ -333,7 +334,7 @@ module pcp_core #(
     .streaming       (streaming),
     .fire_drop       (fire_drop),
     .pair_drop       (pair_drop),
-    .frame_done      (frame_done),
+    .frame_sent      (frame_sent),
     .est_done        (est_done),
     .phase           (phase),
     .mbist_busy      (mbist_busy),
@@ -682,10 +683,10 @@ module pcp_core #(
     .out_phase         (out_phase),
     .word_valid        (word_valid),
     .word_first        (word_first),
+    .word_last         (word_last),
     .word_data         (word_data),
     .streaming         (streaming),
     .stream_first_word (stream_first_word),
-    .frame_done        (frame_done),
     .stream_bands      (stream_bands)
   );
 
@@ -695,8 +696,10 @@ module pcp_core #(
     .scan_en    (scan_en),
     .word_valid (word_valid),
     .word_first (word_first),
+    .word_last  (word_last),
     .word_data  (word_data),
     .out_phase  (out_phase),
+    .frame_sent (frame_sent),
     .out_clk    (out_clk),
     .out_data   (out_data),
     .out_frame  (out_frame),
@@ -709,8 +712,9 @@ module pcp_core #(
     .rst_n           (rst_ctrl_n),
     .cmd_mbist_start (cmd_mbist_start),
     .ctrl_mbist_en   (ctrl_mbist_en),
+    .ctrl_core_rst   (ctrl_core_rst),
     .seq_state       (seq_state),
-    .streaming       (streaming),
+    .stream_busy     (streaming | stream_start),
     .sram_fail       (sram_fail),
     .bist_sel        (bist_sel),
     .bist_men        (bist_men),

@@ -39,7 +39,7 @@ module reg_file #(
   input  logic        streaming,
   input  logic        fire_drop,
   input  logic        pair_drop,
-  input  logic        frame_done,
+  input  logic        frame_sent,
   input  logic        est_done,
   input  logic [15:0] phase,
   input  logic        mbist_busy,
@@ -129,7 +129,8 @@ module reg_file #(
   assign idle = ~decode & ~coef_req & ~reg_ack;
   assign begin_access = idle & req_sync;
   assign coef_done = coef_req & coef_ack;
-  assign refused = sel_coef_data & mbist_busy;
+  // the reference store is held in the datapath reset under CORE_RST and belongs to the test under MBIST
+  assign refused = sel_coef_data & (mbist_busy | ctrl_core_rst);
 
   always_ff @(posedge core_clk or negedge rst_ctrl_n) begin
     if (!rst_ctrl_n) begin
@@ -336,7 +337,7 @@ module reg_file #(
     if (!rst_ctrl_n) begin
       coef_lock <= 1'b0;
     end else begin
-      coef_lock <= mbist_busy;
+      coef_lock <= mbist_busy | ctrl_core_rst;
     end
   end
 
@@ -388,7 +389,7 @@ module reg_file #(
 
   clock_gate u_frames_gate (
     .clk     (core_clk),
-    .en      (frame_done | cmd_clear | wake),
+    .en      (frame_sent | cmd_clear | wake),
     .scan_en (scan_en),
     .gclk    (frames_clk)
   );

@@ -99,8 +99,10 @@ module ring_port (
   // field decode
   // A START is taken only after zeros have cleared the ones counter, and a run of ones longer than any
   // legal frame holds ends the frame, so that a held ring_din short of a reset leaves the port idle.
+  // The overrun counts the current bit, so that a frame ends at the 34th one and a write whose last DATA
+  // bit is that one is not performed.
   assign start = ~in_frame & synced & ring_din & (ones_count == '0);
-  assign overrun = ones_count > LONGEST_RUN;
+  assign overrun = ring_din & (ones_count >= LONGEST_RUN);
   assign in_pos = in_frame & (bit_index >= POS_FIRST) & (bit_index <= POS_LAST);
   assign at_wr = in_frame & (bit_index == WR_BIT);
   assign in_addr = in_frame & (bit_index >= ADDR_FIRST) & (bit_index <= ADDR_LAST);
@@ -129,7 +131,7 @@ module ring_port (
 
   assign idle = ~ring_req & ~ack_sync;
   assign read_done = taken & ~ring_we & in_gap & ring_req & ack_sync;
-  assign write_go = taken & ring_we & in_frame & (bit_index == DATA_LAST)
+  assign write_go = taken & ring_we & in_frame & (bit_index == DATA_LAST) & ~overrun
                     & ~(lock_sync & (ring_addr == COEF_DATA_ADDR));
 
   // frame sequencing

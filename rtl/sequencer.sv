@@ -91,6 +91,7 @@ module sequencer (
   logic        intake_done;
   logic        dec_arm;
   logic        dec_seen;
+  logic [3:0]  pair_bands;
   logic        sample_pend;
   logic [9:0]  sample;
   logic        last_issued;
@@ -362,12 +363,14 @@ module sequencer (
   end
 
   // decimated samples, history writes and tap runs
+  // A band outside the pair may have had its clock stopped while its dec_valid was high, so only the pair's
+  // own bands are read.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_seen <= 1'b0;
     end else begin
-      dec_seen <= |dec_valid;
+      dec_seen <= |(dec_valid & pair_bands);
     end
   end
 
@@ -485,8 +488,6 @@ module sequencer (
   end
 
   // root clock enables
-
-  logic [3:0] pair_bands;
 
   assign pair_bands[0] = pair_elem_en[0] || pair_elem_en[1];
   assign pair_bands[1] = pair_elem_en[2] || pair_elem_en[3];

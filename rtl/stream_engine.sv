@@ -22,13 +22,15 @@ module stream_engine (
   input  logic             out_phase,
   output logic             word_valid,
   output logic             word_first,
+  output logic             word_last,
   output logic [11:0]      word_data,
 
   output logic             streaming,
   output logic             stream_first_word,
-  output logic             frame_done,
   output logic [3:0]       stream_bands
 );
+
+  logic frame_done;
 
   // combined values in flight or waiting for the packer; six cover the
   // read and multiplier latency with a value to spare at 57.5 M words/s
@@ -441,6 +443,7 @@ module stream_engine (
       streaming <= 1'b0;
       word_valid <= 1'b0;
       word_first <= 1'b0;
+      word_last <= 1'b0;
       word_data <= 12'd0;
       frame_done <= 1'b0;
       stream_first_word <= 1'b0;
@@ -452,6 +455,7 @@ module stream_engine (
       streaming <= 1'b1;
       word_valid <= 1'b0;
       word_first <= 1'b0;
+      word_last <= 1'b0;
       word_data <= 12'd0;
       frame_done <= 1'b0;
       stream_first_word <= 1'b0;
@@ -468,19 +472,23 @@ module stream_engine (
         word_first <= starting;
         if (nibbles >= 4'd3) begin
           word_valid <= 1'b1;
+          word_last <= (values_left == 12'd0) && (nibbles == 4'd3);
           word_data <= bits[11:0];
           bits <= bits >> 12;
           nibbles <= nibbles - 4'd3;
         end else if (values_left != 12'd0) begin
           word_valid <= 1'b0;
+          word_last <= 1'b0;
           word_data <= 12'd0;
         end else if (nibbles != 4'd0) begin
           word_valid <= 1'b1;
+          word_last <= 1'b1;
           word_data <= bits[11:0];
           bits <= 44'd0;
           nibbles <= 4'd0;
         end else begin
           word_valid <= 1'b0;
+          word_last <= 1'b0;
           word_data <= 12'd0;
           streaming <= 1'b0;
           frame_done <= 1'b1;
