@@ -202,7 +202,7 @@ Reset and start-up
 
 rst_n is asserted asynchronously and released through a synchronizer in each clock domain, so each clock must run while rst_n rises. Its delay from the pin is bounded to one core period, so that every domain enters reset in the same cycle. With test_mode high the reset synchronizers are held released and rst_n resets nothing, which is one more reason to tie test_mode low. The SRAM contents are random after power-up and survive rst_n. The order in which VDD and IOVDD come up has not been analysed.
 
-The ring ports alone are reset by holding ring_din high for 128 + P ring_clk cycles, followed by 64 + P zeros. The ring reset leaves the registers as they are. CTRL.CORE_RST and CTRL.CAP_RST reset the core datapath and the capture unit alone, as the Lomond-PCP interface (section Resets) gives.
+The ring ports alone are reset by holding ring_din high for 128 + P ring_clk cycles, followed by at least 67 zeros. The ring reset leaves the registers as they are. CTRL.CORE_RST and CTRL.CAP_RST reset the core datapath and the capture unit alone, as the Lomond-PCP interface (section Resets) gives.
 
 Firing and codes
 ----------------
@@ -243,7 +243,8 @@ writing GATE_DELAY below 35 or above 356                    35 or 356 is stored,
 writing SHIFT above 10                                      10 is stored
 writing configuration during a pair                         takes effect at the next accepted code A strobe, not at once
 accessing COEF_DATA during MBIST                            refused with ACK = 0
-sending a frame sooner than 64 + P zeros after a reset      forwarded unchanged and not acknowledged
+sending a frame sooner than 64 + P zeros after rst_n        forwarded unchanged and not acknowledged
+sending a frame sooner than 67 zeros after a ring reset     forwarded unchanged and not acknowledged
 holding ring_din high for 128 cycles                        resets the ring port of every part
 firing while CTRL.MBIST_EN is 1 or the sequencer is busy    dropped and counted, as the Lomond-PCP interface (section Firing sequence) lists
 =========================================================== ===========================================================================
@@ -255,11 +256,12 @@ The memory test (MBIST) runs March C- over the nine SRAMs, one at a time, at the
 
 1. Stop the pulser, since every strobe is dropped while the test is enabled.
 2. Write CTRL.MBIST_EN = 1. From then on every fire strobe is dropped, and it still counts toward the code.
-3. Write CMD.MBIST_START. The test starts when the sequencer is idle and no frame streams.
-4. Read MBIST until DONE is 1. BUSY is 1 from MBIST_START until the test ends.
-5. Read the fail flags in MBIST bits 8:0, one per SRAM in the order of the Lomond-PCP interface (section Registers).
-6. Write CTRL.MBIST_EN = 0 and load the references again, since the test overwrites every SRAM.
-7. Realign the codes as in Realigning the codes, which ends by starting the pulser with code A.
+3. Write CMD.RESTART, which ends a pair still waiting for its code B strobe.
+4. Write CMD.MBIST_START. The test starts when the sequencer is idle and no frame streams.
+5. Read MBIST until DONE is 1. BUSY is 1 from MBIST_START until the test ends.
+6. Read the fail flags in MBIST bits 8:0, one per SRAM in the order of the Lomond-PCP interface (section Registers).
+7. Write CTRL.MBIST_EN = 0 and load the references again, since the test overwrites every SRAM.
+8. Realign the codes as in Realigning the codes, which ends by starting the pulser with code A.
 
 The test takes 25,600 core cycles, 222.6 us at 115 MHz, within the 300 us that the interface allows. In the mbist testbench run of signoff-2 the host read DONE 234 us after the test could start. That run polls MBIST every 10 us, each read taking a ring frame, so 234 us is an upper bound that includes the polling. The same run passed on the final netlist in the sign-off command's gate-level simulation of signoff-2. core_clk must run at 115 MHz during the test, and COEF_DATA accesses are refused while it runs. Each part of a chain runs its own test, so the host can start all eight and poll them in turn. The supply current during the test is not measured.
 
@@ -331,6 +333,8 @@ The release run of 1.0, signoff-4 (7079a2e, one make signoff from a clean checko
      - none at the pins
 
 These limits are those of release 1.0. The later run signoff-7 (b2646c1, runs/signoff-7.rst), with the estimator's and stream engine's local clock gates and a two-round ECO, meets setup, hold, slew, capacitance, clock-pin slew and port skew in every mode and at every corner, and half-aperture power at 0.590 of full load. Its one open item is the sign-off command's count of the signal ports at their TopMetal2 bond pads, which the README lists as a tool row.
+
+Every release also misses two limits of the slow I/O library on its 16 outputs (out_clk, out_data, out_frame, out_valid and ring_dout), which the sign-off configuration excuses by holding each output pad's pad pin to the range of its timing tables (1 to 15 pF). The 5 pF board load is 2.4 times the pin's max_capacitance of 2.10 pF, and the edge at 5 pF, 2.08 ns, is 1.7 times the library's default_max_transition of 1.2 ns, which applies because the pin declares no max_transition. At the typical corner the pin declares 4.21 pF and the edge takes 1.37 ns, so both limits are missed there too, and the fast corner (6.50 pF, 0.98 ns) meets both. Output timing at 5 pF is therefore read from the pad's own tables, inside their range, but beyond the limits that the library sets for the pin. No stronger output pad exists, since sg13g2_IOPadOut30mA declares 2.63 pF.
 
 The following were not checked, or were checked only in part:
 

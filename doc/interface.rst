@@ -91,20 +91,21 @@ Dropped strobes and lost pairs
 
 A pair whose A or B strobe is dropped yields no frame. FIRE_DROPS counts every dropped strobe. PAIR_DROPS counts every pair that yields no frame, once, at the moment it is lost:
 
-========================================= =========================== ============ ============
-Event                                     Next state                  FIRE_DROPS   PAIR_DROPS
-========================================= =========================== ============ ============
-code A strobe dropped                     unchanged                   +1           +1
-code B strobe during A_RUN                IDLE (A firing abandoned)   +1           +1
-code B strobe dropped in WAIT_B           IDLE                        +1           +1
-code B strobe in IDLE                     IDLE                        +1           0
-code B strobe in B_RUN or ESTIMATE        unchanged                   +1           0
-CMD.RESTART in A_RUN, WAIT_B or B_RUN     IDLE                        0            +1
-CMD.RESTART in ESTIMATE                   unchanged                   0            0
-CTRL.CAP_RST set in A_RUN or WAIT_B       IDLE                        0            +1
-CTRL.CAP_RST set in B_RUN or ESTIMATE     IDLE                        0            +1
-CTRL.CORE_RST set in A_RUN to ESTIMATE    IDLE                        0            +1
-========================================= =========================== ============ ============
+=============================================== =========================== ============ ============
+Event                                           Next state                  FIRE_DROPS   PAIR_DROPS
+=============================================== =========================== ============ ============
+code A strobe dropped                           unchanged                   +1           +1
+code B strobe during A_RUN                      IDLE (A firing abandoned)   +1           +1
+code B strobe dropped in WAIT_B                 IDLE                        +1           +1
+code B strobe in IDLE                           IDLE                        +1           0
+code B strobe in B_RUN or ESTIMATE              unchanged                   +1           0
+CMD.RESTART in A_RUN, WAIT_B or B_RUN           IDLE                        0            +1
+CMD.RESTART in ESTIMATE                         unchanged                   0            0
+CTRL.CAP_RST set in A_RUN or WAIT_B             IDLE                        0            +1
+CTRL.CAP_RST set in B_RUN or ESTIMATE           IDLE                        0            +1
+CTRL.CORE_RST set in A_RUN to ESTIMATE          IDLE                        0            +1
+CTRL.CORE_RST set in IDLE while a frame streams IDLE                        0            0
+=============================================== =========================== ============ ============
 
 CORE_RST and CAP_RST set in the same write count the pair once. A code B strobe in IDLE, B_RUN or ESTIMATE belongs to a pair that was already counted when its code A strobe was dropped. A strobe during B_RUN or ESTIMATE is dropped, and the pair in progress still yields its frame. CMD.RESTART in ESTIMATE restarts only the code count, and the pair yields its frame.
 
@@ -199,7 +200,7 @@ Timing
 
 out_clk is core_clk divided by 2. It runs from the end of rst_n and is low during rst_n. out_data, out_frame and out_valid change only on the core_clk edge that raises out_clk, and the receiver samples them on the next rising edge of out_clk. The words of a frame leave on consecutive out_clk periods with out_valid high, and out_frame is high with the first word only. Between frames out_valid and out_frame are low and out_data is zero. A frame lasts 95.0 us for eight elements. CTRL.CORE_RST stops a frame at the next rising edge of out_clk: out_valid falls there and the rest of the frame is not sent.
 
-Two frames are always at least 91 us apart. A frame streams after both firings of its own pair, each of 8 x (GATE_DELAY + 256) converter frames (93.1 us at GATE_DELAY = 35), and the next pair's code A strobe is accepted only once the estimate has ended, so two frames start at least 186.2 us apart. A frame ends within 95.2 us after its estimate. FRAMES rises by one as the last word of a frame leaves, so it has counted every frame sent completely before the next frame starts, and the host can read it anywhere in the gap.
+Two frames are always at least 91 us apart. A frame streams after both firings of its own pair, each of 8 x (GATE_DELAY + 256) converter frames (93.1 us at GATE_DELAY = 35), and the next pair's code A strobe is accepted only once the estimate has ended, so two frames start at least 186.2 us apart. A frame ends within 95.2 us after its estimate. FRAMES rises by one within four core cycles after the last word of a frame leaves, so it has counted every frame sent completely before the next frame starts, and the host can read it anywhere in the gap.
 
 The figure pair_cycles is the number of core_clk cycles from the rising edge of a code B fire to the last word of its frame. With eight elements and GATE_DELAY = 35 it is about 21,800, within the 23,000 cycles of a 5 kHz firing interval.
 
@@ -228,17 +229,17 @@ DATA        32     write data from the host, or 0 for a read; for a read the add
 ACK         1      0 from the host; the addressed part sets it to 1 if it took the frame and, for a read, the data are valid
 =========== ====== ========================================================================================
 
-The part at position P in the chain (the first is 0) is addressed by POS = P. A frame returns to the host after the last part with its POS decremented once per part. The host leaves at least 16 zeros between frames. A write takes effect within 1 us after its last DATA bit. A read that cannot complete within the GAP, which only happens when the reference store is busy for longer, returns DATA = 0 and ACK = 0, and the host repeats it.
+The part at position P in the chain (the first is 0) is addressed by POS = P. A frame returns to the host after the last part with its POS decremented once per part. The host leaves at least 16 zeros between frames. A write frame is taken at its last DATA bit, unless a run of more than 33 ones has ended it by then. A write takes effect within 1 us after its last DATA bit. A read that cannot complete within the GAP, which only happens when the reference store is busy for longer, returns DATA = 0 and ACK = 0, and the host repeats it.
 
 Ring reset
 ~~~~~~~~~~
 
-Holding ring_din high for 128 ring_clk cycles resets a part's ring port. No legal frame has more than 33 ones in a row, and a run of more than 33 ones ends any frame in progress without an acknowledge. The part keeps forwarding ring_din to ring_dout throughout, so in a chain of P parts the host holds ring_din high for 128 + P cycles to reset every port. A held-high line looks like a START with POS = 7, so each part rewrites the three POS bits of the run as it passes them on, and the next part's ones counter counts those three bits as ones. The ring reset clears only the ring port, not the registers, and it ends when ring_din falls.
+Holding ring_din high for 128 ring_clk cycles resets a part's ring port. No legal frame has more than 33 ones in a row, and a run of more than 33 ones ends any frame in progress without an acknowledge. The part keeps forwarding ring_din to ring_dout throughout, so in a chain of P parts the host holds ring_din high for 128 + P cycles to reset every port. A held-high line looks like a START with POS = 7, so each part rewrites the three POS bits of the run as it passes them on, and the next part's ones counter counts those three bits as ones. A START fewer than 16 zeros after a frame may or may not be taken, so a run begun then may pass with its POS bits unchanged. The ring reset works either way. The ring reset clears only the ring port, not the registers, and it ends when ring_din falls.
 
 Synchronization
 ~~~~~~~~~~~~~~~
 
-After rst_n or a ring reset ends, a part takes a START bit only after it has received 64 consecutive zeros while out of reset. A frame that begins earlier is forwarded unchanged (including its POS) and is not acknowledged. The host sends at least 64 + P zeros after a reset before the first frame.
+After rst_n or a ring reset ends, a part takes a START bit only after it has received 64 consecutive zeros while out of reset. A frame that begins earlier is forwarded unchanged (including its POS) and is not acknowledged. The host sends at least 64 + P zeros after rst_n, and at least 67 zeros after a ring reset, before the first frame.
 
 Registers
 ---------
@@ -261,23 +262,25 @@ Address Name        Access Fields
 0x0A    FIRE_DROPS  R      [15:0] dropped strobes, saturating
 0x0B    PAIR_DROPS  R      [15:0] pairs that yielded no frame, saturating
 0x0C    FRAMES      R      [15:0] frames sent completely, wrapping
-0x0D    PHASE       R      [15:0] phase of the last estimate, 65536 for a full turn
+0x0D    PHASE       R      [15:0] phase of the last estimate that completed, 65536 for a full turn
 0x0E    SCRATCH     RW     [31:0] no function; reset 0
 ======= =========== ====== =======================================================================================
 
 The MBIST fail flags are in SRAM order: bits 0 to 3 the history stores of pairs 0 to 3, bit 4 the reference store, bits 5 to 8 the line buffers of pairs 0 to 3.
 
-CMD.RESTART makes the next strobe code A and ends a pair in progress as the table above says. CMD.CLEAR_COUNTS clears FIRE_DROPS, PAIR_DROPS and FRAMES. An event counted in the same core cycle as the clear is lost. Counters and registers are cleared by rst_n only.
+STATUS.STREAMING rises within two core cycles after ESTIMATE ends and falls within four after the last word of the frame leaves.
+
+CMD.RESTART makes the next strobe code A and ends a pair in progress as the table above says. CMD.CLEAR_COUNTS clears FIRE_DROPS, PAIR_DROPS and FRAMES. An event counted in the same core cycle as the clear is lost. In one CMD write CLEAR_COUNTS acts first, so a pair that RESTART ends is counted after the clear. Counters and registers are cleared by rst_n only.
 
 Reference store access
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The reference store has one port, which the matched filter reads in 32 of every 36.8 core cycles during a firing. A COEF_DATA access waits for the first cycle in which the filter does not read, at most 33 core cycles. A read frame is acknowledged only when the data are read. A write frame is acknowledged when it is taken, at its last bit, and the write completes within 1 us after it. The filter therefore never sees a lost or wrong tap, and no access is lost. A write to a reference that the running pair uses changes its taps from some compressed sample on, so the host loads only references that REF_A and REF_B of the running pair do not select. While MBIST runs, COEF_DATA accesses are refused: a read returns 0 with ACK = 0, a write is not performed, and COEF_ADDR does not advance. A write that arrives within 200 ns after MBIST_START may be acknowledged, and is then overwritten by the test. A read that misses the GAP still advances COEF_ADDR once it completes, so the host sets COEF_ADDR again before it repeats the read.
+The reference store has one port, which the matched filter reads in 32 of every 36.8 core cycles during a firing. A COEF_DATA access waits for the first cycle in which the filter does not read, at most 33 core cycles. A read frame is acknowledged only when the data are read. A write frame is acknowledged when it is taken (see Frame), and the write completes within 1 us after it. The filter therefore never sees a lost or wrong tap, and no access is lost. A write to a reference that the running pair uses changes its taps from some compressed sample on, so the host loads only references that REF_A and REF_B of the running pair do not select. While MBIST runs, COEF_DATA accesses are refused: a read returns 0 with ACK = 0, a write is not performed, and COEF_ADDR does not advance. While CTRL.CORE_RST is 1, COEF_DATA accesses are refused as during MBIST. A write that arrives within 200 ns after MBIST_START may be acknowledged, and is then overwritten by the test. A read that misses the GAP still advances COEF_ADDR once it completes, so the host sets COEF_ADDR again before it repeats the read.
 
 MBIST
 ~~~~~
 
-With CTRL.MBIST_EN = 1, fires are dropped. CMD.MBIST_START with MBIST_EN = 1 starts a March C- test of all nine SRAMs once the sequencer is IDLE and no frame streams. The SRAMs are tested one at a time at the core clock rate. MBIST.BUSY is 1 from MBIST_START, including the wait for IDLE, while it runs, and DONE rises with the fail flags valid when it ends, within 300 us. MBIST overwrites every SRAM, so the references must be loaded again afterwards. A new MBIST_START clears DONE and the flags.
+With CTRL.MBIST_EN = 1, fires are dropped. CMD.MBIST_START with MBIST_EN = 1 starts a March C- test of all nine SRAMs once the sequencer is IDLE and no frame streams. The SRAMs are tested one at a time at the core clock rate. MBIST.BUSY is 1 from MBIST_START, including the wait for IDLE, while it runs, and DONE rises with the fail flags valid when it ends, within 300 us. MBIST overwrites every SRAM, so the references must be loaded again afterwards. A new MBIST_START clears DONE and the flags. MBIST_START with MBIST_EN = 0, or while BUSY is 1, is ignored.
 
 ======================================== ===== ===== ========================================
 Moment                                   BUSY  DONE  Fail flags
@@ -285,10 +288,12 @@ Moment                                   BUSY  DONE  Fail flags
 after rst_n                              0     0     0
 from MBIST_START to the end of the test  1     0     cleared, not yet valid
 test ended                               0     1     valid
-start lapsed                             0     0     0
+start lapsed or test cut by CORE_RST     0     0     0
 ======================================== ===== ===== ========================================
 
-The host keeps MBIST_EN at 1 until DONE rises. When the sequencer is IDLE and no frame streams, the test begins within a few core cycles after MBIST_START. A start that still waits for a pair or a stream lapses when MBIST_EN is cleared. BUSY then falls as the write takes effect, DONE stays 0, the flags stay cleared, and no SRAM is touched, so the references are kept. Setting MBIST_EN again does not bring the start back. A read of BUSY = 0 with DONE = 0 after MBIST_START therefore means that the test did not run, and the host sets MBIST_EN and writes MBIST_START again. Once the test has begun, clearing MBIST_EN does not stop it, and BUSY stays 1 until DONE rises. Fires are dropped and COEF_DATA accesses are refused as long as BUSY is 1, whatever MBIST_EN holds.
+The host keeps MBIST_EN at 1 until DONE rises. When the sequencer is IDLE and no frame streams, the test begins within a few core cycles after MBIST_START. A start that still waits for a pair or a stream lapses when MBIST_EN is cleared. BUSY then falls as the write takes effect, DONE stays 0, the flags stay cleared, and no SRAM is touched, so the references are kept. Setting MBIST_EN again does not bring the start back. A read of BUSY = 0 with DONE = 0 after MBIST_START therefore means that the test did not complete, and the host sets MBIST_EN and writes MBIST_START again. Once the test has begun, clearing MBIST_EN does not stop it, and BUSY stays 1 until DONE rises unless CORE_RST ends the test. Fires are dropped and COEF_DATA accesses are refused as long as BUSY is 1, whatever MBIST_EN holds.
+
+Setting CTRL.CORE_RST ends a test that waits or runs: BUSY falls, DONE stays 0 and the flags stay cleared. MBIST_START while CORE_RST is 1 is ignored. A test ended this way may have overwritten the references.
 
 Resets
 ------
@@ -307,7 +312,7 @@ Resets
      - 200 ns
    * - core datapath
      - CTRL.CORE_RST = 1
-     - sequencer, code count, NCO, decimators, filter, line-buffer and reference ports, stream, converter capture, fire detection, and the converter FIFO on both sides; a pair in progress is abandoned and counted
+     - sequencer, code count, NCO, decimators, filter, line-buffer and reference ports, stream, converter capture, fire detection, and the converter FIFO on both sides; a pair in progress is abandoned and counted, and a memory test that waits or runs is ended
      - 1 us
    * - capture
      - CTRL.CAP_RST = 1
@@ -318,9 +323,9 @@ Resets
      - the ring port of this part
      - 128 ring_clk cycles
 
-Each reset takes effect at once. The soft resets are held while their bit is 1, and the host clears the bit with a later write, so any two ring writes meet the minimum length. CORE_RST and CAP_RST clear both sides of the converter FIFO together, so no stale or partial frame survives either. Registers, counters and the ring port keep working during CORE_RST and CAP_RST, and the registers keep their values. From 20 ns after rst_n falls until it rises, ring_dout is 1, out_clk, out_data, out_frame and out_valid are 0, and no frame is taken.
+Each reset takes effect at once. The soft resets are held while their bit is 1, and the host clears the bit with a later write, so any two ring writes meet the minimum length. CORE_RST and CAP_RST clear both sides of the converter FIFO together, so no stale or partial frame survives either. Registers, counters and the ring port keep working during CORE_RST and CAP_RST, and the registers keep their values. From 20 ns after rst_n falls until it rises, ring_dout is 1, out_clk, out_data, out_frame and out_valid are 0, and no frame is taken. After rst_n rises, ring_dout stays 1 for two or three ring_clk edges.
 
-When a reset ends, the logic behind each port accepts its first transfer as follows: the ring port after 64 zeros (see Synchronization), fire after it has been low for six samples, and the converter bus with the first frame that a strobe marks. A frame in progress on the output is cut by CORE_RST and rst_n only.
+When a reset ends, the logic behind each port accepts its first transfer as follows: the ring port once the host has sent 64 + P zeros after rst_n or 67 zeros after a ring reset (see Synchronization), fire after it has been low for six samples, and the converter bus with the first frame that a strobe marks. A frame in progress on the output is cut by CORE_RST and rst_n only.
 
 Requests on one resource
 ------------------------
@@ -336,8 +341,11 @@ fire during a stream                                 accepted or dropped by the 
 fire during MBIST or with MBIST_EN = 1               dropped
 MBIST_START during a pair or stream                  MBIST waits until the sequencer is IDLE and the stream has ended
 COEF_DATA access during MBIST                        refused (ACK = 0)
+COEF_DATA access during CORE_RST                     refused (ACK = 0)
 MBIST_EN cleared while MBIST_START waits             the start lapses: BUSY falls, DONE stays 0 and no SRAM is touched
 MBIST_EN cleared while MBIST runs                    no effect, the test runs until DONE rises
+CTRL.CORE_RST set while MBIST waits or runs          the test ends: BUSY falls, DONE stays 0, the flags stay cleared, and the references may be overwritten
+MBIST_START while CTRL.CORE_RST is 1                 ignored
 CMD.RESTART inside a strobe's judging window         the strobe takes its code from the count before or after RESTART
 two ring frames                                      served in ring order; a part serves one at a time
 CAP_RST during a stream                              the stream continues; only the firing in progress is abandoned

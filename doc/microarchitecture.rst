@@ -92,7 +92,7 @@ u_seq pops frames. Outside a firing it discards every frame without a mark. A fr
 
 - frm_valid (pulse), frm_first (with frame 0), frm_data[95:0] to u_nco.
 
-It counts decimated samples j from the bands' dec_valid. For each j it issues, when u_taps is idle, hist_we (pulse) with hist_waddr = j mod 64 to every band, and in the next cycle tap_start (pulse) with tap_newest = j mod 64, tap_ref = REF_A or REF_B, tap_line_we (j is in the gate), tap_line_addr[8:0] (0 to 255 for code A, 256 to 511 for code B) and tap_xprod (code B gate) to u_taps. A decimated sample is counted only once frame 7 of the firing has been passed on, so a sample left from an abandoned firing is ignored. It also drives capture_req, the root gate enables (band_clk_en[3:0], ref_clk_en, front_clk_en, comb_clk_en, one cycle before the clock is needed), the pair configuration it sampled at acceptance (pair_elem_en[7:0], pair_shift[3:0], pair_nco_freq[31:0]), est_start (pulse at B acceptance), est_finish (pulse 32 cycles after tap_last of the last B sample), est_abort (an estimate abandoned by CAP_RST or RESTART), stream_start (pulse that starts u_stream once est_done has come without an abort), and to u_regs: seq_state[2:0], next_code, fire_drop (pulse), pair_drop (pulse).
+It counts decimated samples j from the dec_valid of the pair's own bands. A band outside the pair can keep dec_valid high after its clock stops, so its dec_valid is ignored. For each j it issues, when u_taps is idle, hist_we (pulse) with hist_waddr = j mod 64 to every band, and in the next cycle tap_start (pulse) with tap_newest = j mod 64, tap_ref = REF_A or REF_B, tap_line_we (j is in the gate), tap_line_addr[8:0] (0 to 255 for code A, 256 to 511 for code B) and tap_xprod (code B gate) to u_taps. A decimated sample is counted only once frame 7 of the firing has been passed on, so a sample left from an abandoned firing is ignored. It also drives capture_req, the root gate enables (band_clk_en[3:0], ref_clk_en, front_clk_en, comb_clk_en, one cycle before the clock is needed), the pair configuration it sampled at acceptance (pair_elem_en[7:0], pair_shift[3:0], pair_nco_freq[31:0]), est_start (pulse at B acceptance), est_finish (pulse 32 cycles after tap_last of the last B sample), est_abort (an estimate abandoned by CAP_RST or RESTART), stream_start (pulse that starts u_stream once est_done has come without an abort), and to u_regs: seq_state[2:0], next_code, fire_drop (pulse), pair_drop (pulse).
 
 NCO
 ~~~
@@ -138,17 +138,17 @@ Inputs: ref_clk, tap_valid, tap_ref_addr, coef_req (level), coef_we, coef_addr[7
 Phase estimate and stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-u_phase accumulates xp_* of the enabled elements from est_start, and after est_finish runs the CORDIC and raises est_done (pulse) with rc[15:0], rs[15:0] and phase[15:0]. u_stream then reads A and B of every enabled element through the bands' lb_rd_* ports, forms the combined samples, packs them into 12-bit words and hands them to u_out, which registers out_data, out_frame and out_valid on the core edge that raises out_clk. u_stream drives streaming (level), stream_first_word (pulse, for the acceptance rule) and frame_done (pulse after the last word). One complex 16 x 16 multiplier inside u_phase is shared by the cross product and the rotation (rot_valid, rot_bi, rot_bq to it, rot_out_valid, rot_bri, rot_brq back to u_stream). It is half-rate, with two real multipliers giving one complex product every two cycles, against one needed every 4.6 cycles for the cross product and every 5.3 cycles for the stream. Captured cross-product words wait in one buffer per band, and the lowest pending element is held one hot in a register, computed a cycle ahead, so that the select across the four bands starts from a flop. u_stream hands one word per out_clk period to u_out (word_valid, word_first, word_data) on u_out's out_phase, reports the bands it reads (stream_bands) for the band clock enables, and sends the first word 18 to 21 cycles after stream_start. u_out's output registers are reset by rst_ctrl_n only and loaded on core_clk through a local gate, so CORE_RST ends a frame at the next rising edge of out_clk.
+u_phase accumulates xp_* of the enabled elements from est_start, and after est_finish runs the CORDIC and raises est_done (pulse) with rc[15:0], rs[15:0] and phase[15:0]. u_stream then reads A and B of every enabled element through the bands' lb_rd_* ports, forms the combined samples, packs them into 12-bit words and hands them to u_out, which registers out_data, out_frame and out_valid on the core edge that raises out_clk. u_stream drives streaming (level) and stream_first_word (pulse, for the acceptance rule), and marks the last word of a frame with word_last. One complex 16 x 16 multiplier inside u_phase is shared by the cross product and the rotation (rot_valid, rot_bi, rot_bq to it, rot_out_valid, rot_bri, rot_brq back to u_stream). It is half-rate, with two real multipliers giving one complex product every two cycles, against one needed every 4.6 cycles for the cross product and every 5.3 cycles for the stream. Captured cross-product words wait in one buffer per band, and the lowest pending element is held one hot in a register, computed a cycle ahead, so that the select across the four bands starts from a flop. u_stream hands one word per out_clk period to u_out (word_valid, word_first, word_last, word_data) on u_out's out_phase, reports the bands it reads (stream_bands) for the band clock enables, and sends the first word 18 to 21 cycles after stream_start. u_out's output registers are reset by rst_ctrl_n only and loaded on core_clk through a local gate, so CORE_RST ends a frame at the next rising edge of out_clk. u_out raises frame_sent (pulse) to u_regs in the cycle after it loads the last word, and FRAMES counts it, so a frame that has left whole is counted even when CORE_RST follows at once.
 
 Registers and ring
 ~~~~~~~~~~~~~~~~~~
 
-u_ring and u_regs use a four-phase handshake. u_ring raises ring_req with ring_we, ring_addr[7:0] and ring_wdata[31:0] held stable. u_regs synchronizes ring_req, performs the access, holds reg_rdata[31:0] and reg_ok, and raises reg_ack. u_ring synchronizes reg_ack, takes the data, and drops ring_req, after which u_regs drops reg_ack. u_ring begins a new access only when the synchronized reg_ack is low. reg_ok is 0 for a refused access. u_regs also drives coef_lock, a registered copy of mbist_busy that u_ring synchronizes, so that a COEF_DATA write during MBIST gets ACK = 0 at the end of its frame. u_ring drives ring_rst_req from its ones counter to u_resets. u_regs drives the configuration (ctrl_elem_en, ctrl_core_rst, ctrl_cap_rst, ctrl_mbist_en, gate_delay, nco_freq, ref_a, ref_b, shift), the command pulses (cmd_restart, cmd_clear, cmd_mbist_start) and the coefficient access to u_ref.
+u_ring and u_regs use a four-phase handshake. u_ring raises ring_req with ring_we, ring_addr[7:0] and ring_wdata[31:0] held stable. u_regs synchronizes ring_req, performs the access, holds reg_rdata[31:0] and reg_ok, and raises reg_ack. u_ring synchronizes reg_ack, takes the data, and drops ring_req, after which u_regs drops reg_ack. u_ring begins a new access only when the synchronized reg_ack is low. reg_ok is 0 for a refused access. u_regs also drives coef_lock, registered from mbist_busy or ctrl_core_rst, which u_ring synchronizes, so that a COEF_DATA write during MBIST or CORE_RST gets ACK = 0 at the end of its frame. u_ref's handshake is in the datapath reset, so u_regs refuses COEF_DATA reads under CORE_RST too, and never waits for a coef_ack that cannot come. u_ring drives ring_rst_req from its ones counter to u_resets. u_regs drives the configuration (ctrl_elem_en, ctrl_core_rst, ctrl_cap_rst, ctrl_mbist_en, gate_delay, nco_freq, ref_a, ref_b, shift), the command pulses (cmd_restart, cmd_clear, cmd_mbist_start) and the coefficient access to u_ref.
 
 MBIST
 ~~~~~
 
-u_mbist drives one bus to the nine collars: bist_sel[8:0] (one-hot SRAM), bist_men, bist_wen, bist_ren, bist_addr[8:0], bist_wbg (write background: every data bit equal to it), bist_ebg (expected background) and bist_clear. The root gate of u_mbist is enabled by CTRL.MBIST_EN or mbist_busy. Each collar registers the bus beside its SRAM, drives the A_BIST_* pins and A_BIST_EN, compares the read data with the expected background at the right cycle, and holds a sticky mbist_fail. For a read on the bus in cycle c, the collar registers it at the end of c, the SRAM reads at the end of c+1, the wrapper captures the word at the end of c+2, the collar compares it at the end of c+3, and mbist_fail is high from c+4. u_mbist samples the flags at c+7. u_mbist holds A_BIST_EN steady with no access for two cycles before and after it changes, requests the clocks of the SRAM under test (mbist_clk_req[8:0], ORed into the band and reference root gate enables), and reports mbist_busy, mbist_done and the fail flags to u_regs.
+u_mbist drives one bus to the nine collars: bist_sel[8:0] (one-hot SRAM), bist_men, bist_wen, bist_ren, bist_addr[8:0], bist_wbg (write background: every data bit equal to it), bist_ebg (expected background) and bist_clear. The root gate of u_mbist is enabled by CTRL.MBIST_EN or mbist_busy. Each collar registers the bus beside its SRAM, drives the A_BIST_* pins and A_BIST_EN, compares the read data with the expected background at the right cycle, and holds a sticky mbist_fail. For a read on the bus in cycle c, the collar registers it at the end of c, the SRAM reads at the end of c+1, the wrapper captures the word at the end of c+2, the collar compares it at the end of c+3, and mbist_fail is high from c+4. u_mbist samples the flags at c+7. u_mbist holds A_BIST_EN steady with no access for two cycles before and after it changes, requests the clocks of the SRAM under test (mbist_clk_req[8:0], ORed into the band and reference root gate enables), and reports mbist_busy, mbist_done and the fail flags to u_regs. u_mbist starts once seq_state is IDLE and neither streaming nor stream_start is high, since streaming rises a cycle after stream_start. It is on rst_ctrl_n and the collars on rst_dp_n, so it ends a waiting or running test when ctrl_core_rst rises and ignores MBIST_START while it is high.
 
 SRAM wrappers
 ~~~~~~~~~~~~~

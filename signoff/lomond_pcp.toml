@@ -75,7 +75,7 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[timing.macro_pin]]
 name = ["u_pad_out_*/pad", "u_pad_ring_dout*/pad"]
-reason = "The board load of 5 pF lies within the output pad's timing tables (1 to 15 pF) but above its declared max_capacitance of 2.1 pF at the slow corner; its transition at 5 pF stays within the pad's 2.5 ns max_transition."
+reason = "The 5 pF board load of every output misses two limits of the pad pin at the slow corner. It is 2.4 times the pin's max_capacitance of 2.10 pF, and its edge at 5 pF, 2.08 ns (specification, Timing budgets, Output bus), is 1.7 times the library's default_max_transition of 1.2 ns, which applies because the pin declares no max_transition (the cell's 2.5 ns max_transition belongs to its c2p input). The typical corner misses both by less. The tables' range of 1 to 15 pF is relied on instead because 5 pF lies inside the load index of the pad's delay and transition tables, so its timing is read from characterized points and not extrapolated, and no stronger output pad exists (sg13g2_IOPadOut30mA declares 2.63 pF)."
 
 # The output bus is timed at its pins against the forwarded out_clk, whose divider shares a short branch of the core
 # tree with the bus registers, so that data and clock leave on the same edge through matching pads. Those registers
