@@ -49,7 +49,7 @@ ECO_VARIANT = $(VARIANT)_eco
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/lomond_pcp/$(ECO_VARIANT)
 DIE_SIZE = $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(RESULTS)/6_final.def 2>/dev/null)
 
-.PHONY: synth floorplan gpl place check-gpl check-floorplan early cts grt route final timing gds eco eco-gds signoff clean-flow
+.PHONY: synth floorplan gpl place check-gpl check-floorplan early cts grt route final timing gds eco eco-fix eco-gds signoff clean-flow
 
 synth:
 	$(STAGE) synth --output $(RESULTS)/1_synth.odb --files $(RTL_FILES) $(SDC) \
@@ -143,7 +143,8 @@ eco: final
 	$(STAGE) eco --after final --output $(ECO_RESULTS)/6_1_fill.odb \
 		--files flow/eco_outputs.tcl flow/eco_scan.tcl flow/eco.tcl flow/eco_clocks.tcl flow/eco_loads.tcl flow/eco_check.tcl \
 		flow/route_layers.tcl flow/set_rc.tcl flow/open_nets.tcl scripts/eco_hold_margin.py --settings CAP_MARGIN=$(CAP_MARGIN) CLOCK_BALANCE=$(CLOCK_BALANCE) -- \
-		sh -c 'signoff run signoff/lomond_pcp.toml --only parasitics -D eco=$(VARIANT) --out $(ECO_PARASITICS) \
+		sh -c 'rm -f $(ECO_RESULTS)/6_1_eco.odb && \
+		signoff run signoff/lomond_pcp.toml --only parasitics -D eco=$(VARIANT) --out $(ECO_PARASITICS) \
 			> $(LOGS)/6_eco_parasitics.log 2>&1 && \
 		DATABASE=$(RESULTS)/6_final.odb SPEF=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef FAST_LIBS="$(FAST_LIBS)" \
 			OUTPUT=$(ECO_RESULTS)/6_0_outputs.odb $(OPENROAD) flow/eco_outputs.tcl > $(LOGS)/6_eco_outputs.log 2>&1 && \
@@ -202,8 +203,23 @@ eco: final
 		$(LOGS)/6_eco2.log $(LOGS)/6_eco_check.log $(LOGS)/6_eco3.log $(LOGS)/6_eco3_check.log || true
 	cat $(LOGS)/6_eco_margin.log
 
-eco-gds: eco
-	$(STAGE) eco-gds --after eco --output $(ECO_RESULTS)/6_chip.gds --files flow/fill.py -- sh -c '$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \
+# Repairs of the ECO's routed database from the sign-off command's findings on it, listed in flow/eco_fixes.txt for
+# the database that this commit's flow builds at its thread count. The ECO's own result is kept as 6_1_eco.odb, so
+# that a changed list starts from it again.
+ECO_FIXES = flow/eco_fixes.txt
+eco-fix: eco
+	$(STAGE) eco-fix --after eco --output $(ECO_RESULTS)/6_1_fill.odb --files flow/eco_fix.tcl flow/open_nets.tcl \
+		flow/route_layers.tcl $(ECO_FIXES) -- sh -c '{ [ -f $(ECO_RESULTS)/6_1_eco.odb ] || \
+			cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_eco.odb; } && \
+		if grep -qv "^[[:space:]]*\(#.*\)\?$$" $(ECO_FIXES); then \
+			DATABASE=$(ECO_RESULTS)/6_1_eco.odb FIXES=$(ECO_FIXES) OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(ECO_SETTINGS) \
+				$(OPENROAD) flow/eco_fix.tcl > $(LOGS)/6_eco_fix.log 2>&1 || { tail -n 20 $(LOGS)/6_eco_fix.log; exit 1; }; \
+		else \
+			cp $(ECO_RESULTS)/6_1_eco.odb $(ECO_RESULTS)/6_1_fill.odb; \
+		fi'
+
+eco-gds: eco-fix
+	$(STAGE) eco-gds --after eco-fix --output $(ECO_RESULTS)/6_chip.gds --files flow/fill.py -- sh -c '$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \
 		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_RESULTS)/6_seal.gds \
 			-rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) && \
 		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(ECO_RESULTS)/6_kitfill.gds -rd no_activ $(ECO_RESULTS)/6_seal.gds && \

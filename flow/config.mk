@@ -72,8 +72,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 # The balanced tree (CLOCK_BALANCE 1) evens the gated branches out with delay cells and wide trunk nets. With any other
-# value the tree stays as the tree builder makes it, as in release 1.3.
-export CLOCK_BALANCE ?= 1
+# value the tree stays as the tree builder makes it, as in release 1.3. On the netlist of d605dca the balanced tree's
+# hold repair after global route stops in the router (GRT-0183, heap underflow in its maze stage, on a net that crosses
+# band 1's line buffer), with the estimator's band 1 registers placed on both sides of that SRAM, so the stock tree
+# is the default.
+export CLOCK_BALANCE ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/cts_repair.tcl
 export TIMING_SDC = $(PROJECT)/constraints/flow.sdc
