@@ -21,6 +21,10 @@ module converter_source (
   real drift_low = 10.0;
   real drift_high = 10.0;
 
+  // each of the next slew_left half periods is longer by slew_step
+  int slew_left = 0;
+  real slew_step = 0.0;
+
   // the frame whose first bit time the latest rising edge launched
   int frame_count = -1;
   bit frame_edge = 0;
@@ -75,6 +79,10 @@ module converter_source (
       half_period = half_period + drift_step;
       if (half_period >= drift_high || half_period <= drift_low)
         drift_step = -drift_step;
+    end
+    if (slew_left > 0) begin
+      slew_left = slew_left - 1;
+      return half_period + slew_step;
     end
     return half_period;
   endfunction

@@ -7,6 +7,14 @@ module lomond_pcp_tb;
   localparam real FRAME_NS = 40.0;
   localparam real FIRE_WIDTH = 200.0;
 
+  // Two aims measured on the RTL, each in the middle of its one-cycle window.
+  // Frames 8j of a firing that launch 168.5 ns (modulo 320 ns) after the last
+  // word of a frame put a decimated sample in the last cycle of that frame's
+  // band clocks. A CTRL write whose last DATA bit is sampled 30.4 ns before
+  // the last word sets CORE_RST in the core cycle after that word.
+  localparam real DECIMATION_AT_FRAME_END_NS = 168.5;
+  localparam real CORE_RESET_BEFORE_LAST_WORD_NS = 30.4;
+
   localparam bit [7:0] ID = 8'h00;
   localparam bit [7:0] CTRL = 8'h01;
   localparam bit [7:0] CMD = 8'h02;
@@ -112,6 +120,7 @@ module lomond_pcp_tb;
 
   real core_offset = 0.0;
   real ring_offset = 0.0;
+  real ring_pause = 0.0;
   bit clocks_started = 1'b0;
   longint core_cycles = 0;
 
@@ -130,6 +139,10 @@ module lomond_pcp_tb;
     forever begin
       #25.0 ring_clk = 1'b1;
       #25.0 ring_clk = 1'b0;
+      if (ring_pause > 0.0) begin
+        #(ring_pause);
+        ring_pause = 0.0;
+      end
     end
   end
 
@@ -450,6 +463,7 @@ module lomond_pcp_tb;
   logic [15:0] expected_words [FRAME_WORDS + 2];
   string frame_case;
   realtime stream_start_time;
+  realtime earliest_start = 0.0;
   longint last_word_cycle;
   realtime last_word_time;
   logic [15:0] expected_phase;
@@ -482,6 +496,13 @@ module lomond_pcp_tb;
     mismatches = 0;
     first_mismatches = "";
     in_frame = 1'b1;
+    if (streams_started > 0 && launch_time - stream_start_time < 186.2e3)
+      fail($sformatf("frame %s started %0.1f us after the one before, which is less than two firings", name,
+                     (launch_time - stream_start_time) / 1000.0));
+    if (launch_time < earliest_start)
+      fail($sformatf("frame %s started %0.1f us before the last converter frame of its B gate had arrived", name,
+                     (earliest_start - launch_time) / 1000.0));
+    earliest_start = 0.0;
     stream_start_time = launch_time;
     note($sformatf("frame %s started, %0d words due", name, word_count));
     streams_started++;
@@ -875,10 +896,34 @@ module lomond_pcp_tb;
 
   // early_fires: fires that arrive while a firing or a stream is under way
 
+  // time at which the last bit time of a converter frame ends, at the
+  // nominal converter clock from now on
+  function automatic realtime frame_arrival(int frame);
+    return source.frame_time + (frame + 1 - source.frame_count) * FRAME_NS;
+  endfunction
+
+  // Moves the converter clock against core_clk over the next 80 us, so that
+  // the frames 8j of a firing marked at frame marked launch phase_ns (modulo
+  // 320 ns) after the last word of the frame that streams. The half period
+  // changes by at most 0.2%.
+  task automatic slew_decimation(int marked, real phase_ns);
+    realtime last_word;
+    real shift;
+    last_word = stream_start_time + (word_count - 1) * 17.39;
+    wait_frame(current_frame() + 1);
+    #1.0;
+    shift = phase_ns - (source.frame_time + (marked - source.frame_count) * FRAME_NS - last_word);
+    shift = shift - 320.0 * $floor(shift / 320.0);
+    if (shift > 160.0)
+      shift = shift - 320.0;
+    source.slew_step = shift / 8000.0;
+    source.slew_left = 8000;
+  endtask
+
   task automatic run_early_fires();
     int slot;
     int marked;
-    watchdog_ns = 1.6e6;
+    watchdog_ns = 1.8e6;
     bring_up(12.2, 6.0, 9.0);
     load_case("pair_full");
     load_case_references();
@@ -956,11 +1001,23 @@ module lomond_pcp_tb;
     note("code A and code B fires in the B gate");
     fire_at(slot + 3 * case_b_offset + 8 * case_gate_delay + 600);
     fire_at(slot + 3 * case_b_offset + 8 * case_gate_delay + 1200);
+    // The next pair leaves out element pairs 2 and 3, whose band clocks stop
+    // as this frame ends, while its A firing runs. Its A strobe comes 6.5 us
+    // after the first word, so it is configured in this B gate.
+    load_case("pair_half");
+    configure_case();
     wait_stream(2);
     expect_status(IDLE, 1, CODE_A, "stream after two fires in the B gate");
+    note("pair of four elements fired during a frame of eight");
+    slew_decimation(slot + 4 * case_b_offset, DECIMATION_AT_FRAME_END_NS);
+    fire_pair(slot + 4 * case_b_offset, "pair_half");
+    earliest_start = frame_arrival(b_marked + 8 * (case_gate_delay + 255) + 7);
     wait_frames(2, pair_ns());
     expect_counts(9, 7, 2, "after the early fires");
     expect_phase("after the early fires");
+    wait_frames(3, pair_ns());
+    expect_counts(9, 7, 3, "after a pair of four elements behind a frame of eight");
+    expect_phase("after a pair of four elements behind a frame of eight");
   endtask
 
   // ring: registers, clamping, coefficient access, addressing, ring reset
@@ -985,8 +1042,26 @@ module lomond_pcp_tb;
       fail($sformatf("%s: frame %016h came back as %016h", what, sent, received));
   endtask
 
+  // the first bits of a write frame of zeros, then ring_din high through a
+  // ring reset
+  task automatic write_cut_by_ones(bit [7:0] address, int first);
+    bit [61:0] sent;
+    sent = ring_pack(3'd0, 1'b1, address, 32'h0);
+    wait (!ring_busy);
+    ring_busy = 1'b1;
+    for (int n = 0; n < first; n++) begin
+      @(posedge ring_clk);
+      #10.0;
+      ring_host = sent[n];
+    end
+    ring_busy = 1'b0;
+    ring_hold(128, 1'b0);
+    ring_sync();
+  endtask
+
   task automatic run_ring();
     bit [31:0] value;
+    bit ack;
     bit [61:0] received;
     bit [15:0] word;
     watchdog_ns = 1.0e6;
@@ -1083,6 +1158,31 @@ module lomond_pcp_tb;
     expect_reg(COEF_DATA, 32'h0000FFFF, "COEF_DATA all ones");
     expect_reg(COEF_DATA, 32'h00000000, "COEF_DATA zero");
 
+    note("coefficient access refused during CORE_RST");
+    reg_write(COEF_ADDR, 32'h40);
+    reg_write(COEF_DATA, 32'h00001111);
+    reg_write(CTRL, 32'h1FF);
+    reg_write(COEF_ADDR, 32'h40);
+    ring_access(1'b1, COEF_DATA, 32'h0000BEEF, value, ack);
+    if (ack)
+      fail("COEF_DATA write during CORE_RST acknowledged");
+    ring_access(1'b0, COEF_DATA, 32'h0, value, ack);
+    if (ack || value !== 32'h0)
+      fail($sformatf("COEF_DATA read during CORE_RST: ACK %b DATA %08h", ack, value));
+    expect_reg(COEF_ADDR, 32'h40, "COEF_ADDR after accesses refused during CORE_RST");
+    expect_reg(SCRATCH, 32'hA5C3961E, "SCRATCH after accesses refused during CORE_RST");
+    reg_write(CTRL, 32'hFF);
+    expect_reg(COEF_DATA, 32'h00001111, "COEF_DATA after a write refused during CORE_RST");
+    expect_reg(COEF_ADDR, 32'h41, "COEF_ADDR after CORE_RST");
+
+    note("coefficient access during CAP_RST");
+    reg_write(CTRL, 32'h2FF);
+    reg_write(COEF_ADDR, 32'h41);
+    reg_write(COEF_DATA, 32'h00002222);
+    reg_write(COEF_ADDR, 32'h41);
+    expect_reg(COEF_DATA, 32'h00002222, "COEF_DATA during CAP_RST");
+    reg_write(CTRL, 32'hFF);
+
     note("POS addressing");
     reg_write(SCRATCH, 32'h00C0FFEE);
     for (int pos = 1; pos < 8; pos++) begin
@@ -1130,6 +1230,19 @@ module lomond_pcp_tb;
     expect_reg(SCRATCH, 32'h0BADF00D, "SCRATCH after a frame cut by a ring reset");
     expect_reg(ID, {24'h4C5001, 8'(lanes)}, "ID after a frame cut by a ring reset");
 
+    // The run starts at bit first, so that its 34th one is bit first + 33.
+    // The frame ends there, and a write is taken only if its last DATA bit,
+    // bit 60, comes before.
+    note("write frames ended by a run of ones");
+    for (int first = 25; first <= 28; first++) begin
+      write_cut_by_ones(SCRATCH, first);
+      expect_reg(SCRATCH, first == 28 ? 32'hFFFFFFFF : 32'h0BADF00D,
+                 $sformatf("SCRATCH after a write frame with ones from bit %0d", first));
+    end
+    reg_write(SCRATCH, 32'h0BADF00D);
+    write_cut_by_ones(CTRL, 27);
+    expect_reg(CTRL, 32'hFF, "CTRL after a write frame with ones from bit 27");
+
     note("ring reset held for 128 + 8 cycles in a chain of eight");
     chain_stages = 7;
     ring_idle(16);
@@ -1151,12 +1264,37 @@ module lomond_pcp_tb;
     bit ack;
     realtime start;
     int marked;
-    watchdog_ns = 1.0e6;
+    watchdog_ns = 1.7e6;
     bring_up(14.1, 7.3, 41.0);
 
     note("MBIST_START without MBIST_EN");
     reg_write_settled(CMD, 32'h4);
     expect_reg(MBIST, 32'h0, "MBIST_START with MBIST_EN clear");
+
+    note("MBIST_START while CORE_RST is set");
+    reg_write(COEF_ADDR, 32'hE0);
+    reg_write(COEF_DATA, 32'h00007A5C);
+    reg_write(CTRL, 32'h5FF);
+    reg_write_settled(CMD, 32'h4);
+    expect_reg(MBIST, 32'h0, "MBIST_START with CORE_RST set");
+    wait_ns(10.0e3);
+    expect_reg(MBIST, 32'h0, "10 us after MBIST_START with CORE_RST set");
+    reg_write(CTRL, 32'hFF);
+    reg_write(COEF_ADDR, 32'hE0);
+    expect_reg(COEF_DATA, 32'h00007A5C, "reference 7 after MBIST_START with CORE_RST set");
+
+    note("CORE_RST during a memory test");
+    reg_write(CTRL, 32'h4FF);
+    reg_write_settled(CMD, 32'h4);
+    expect_reg(MBIST, 32'h20000, "MBIST started");
+    wait_ns(40.0e3);
+    reg_write(CTRL, 32'h5FF);
+    expect_reg(MBIST, 32'h0, "MBIST after CORE_RST in a test");
+    wait_ns(5.0e3);
+    reg_write(CTRL, 32'h4FF);
+    wait_ns(25.0e3);
+    expect_reg(MBIST, 32'h0, "MBIST after CORE_RST cleared again");
+    reg_write(CTRL, 32'hFF);
 
     note("MBIST requested during an A firing");
     marked = current_frame() + 20;
@@ -1214,6 +1352,36 @@ module lomond_pcp_tb;
     expect_reg(COEF_DATA, 32'h0000A55A, "COEF_DATA after MBIST");
     expect_reg(MBIST, 32'h10000, "MBIST after MBIST_EN cleared");
     expect_status(IDLE, 0, CODE_B, "end of the mbist run");
+
+    // the host's memory test procedure with the request in a B gate, which
+    // must not start the test before the last word of the frame
+    note("MBIST requested in a B gate");
+    load_case("pair_full");
+    load_case_references();
+    configure_case();
+    reg_write_settled(CMD, 32'h1);
+    fire_pair(next_slot(20), "pair_full");
+    wait_frame(b_marked + 8 * case_gate_delay + 400);
+    reg_write(CTRL, 32'h4FF);
+    reg_write_settled(CMD, 32'h4);
+    expect_reg(MBIST, 32'h20000, "MBIST requested in a B gate");
+    wait_frames(1, pair_ns());
+    forever begin
+      reg_read(MBIST, value);
+      if (value[16])
+        break;
+      if ($realtime - last_word_time > 300.0e3)
+        fail("MBIST not done within 300 us after the frame");
+      wait_ns(10.0e3);
+    end
+    if (value !== 32'h10000)
+      fail($sformatf("MBIST reads %08h at the end of a test requested in a B gate", value));
+    if ($realtime - last_word_time < 25600 * 8.695)
+      fail($sformatf("MBIST done %0.1f us after the last word of the frame, so it began before that word",
+                     ($realtime - last_word_time) / 1000.0));
+    reg_write(CTRL, 32'hFF);
+    expect_counts(2, 2, 1, "after a pair with MBIST requested in its B gate");
+    expect_phase("after a pair with MBIST requested in its B gate");
   endtask
 
   // resets
@@ -1297,6 +1465,18 @@ module lomond_pcp_tb;
     end
   endtask
 
+  // A CTRL write with CORE_RST whose last DATA bit is sampled before_ns
+  // ahead of the launch of the frame's last word. The ring clock is held low
+  // once before the write, so that its edge falls there.
+  task automatic core_reset_at_frame_end(real before_ns);
+    realtime sample;
+    sample = stream_start_time + (word_count - 1) * 17.39 - before_ns;
+    wait_until(sample - 63 * 50.0);
+    @(posedge ring_clk);
+    ring_pause = sample - $realtime - 62 * 50.0;
+    reg_write(CTRL, 32'h100 | 32'(case_elem_en));
+  endtask
+
   task automatic run_resets();
     bit [61:0] sent;
     bit [61:0] received;
@@ -1306,6 +1486,8 @@ module lomond_pcp_tb;
     real write_to_cut;
     real fire_to_word;
     int streams;
+    int done;
+    bit [31:0] value;
     watchdog_ns = 3.0e6;
 
     note("rst_n for 200 ns with fire held high across the release and a ring frame right after it");
@@ -1456,6 +1638,33 @@ module lomond_pcp_tb;
       expect_counts(0, 0, 2, "after CAP_RST behind a phase estimate");
       expect_phase("after CAP_RST behind a phase estimate");
     end
+
+    // CORE_RST is aimed at the core cycle after the one that sends the last
+    // word. A frame sent whole must be counted, and one that CORE_RST cuts
+    // at its last word must not.
+    note("CORE_RST right after the last word of a frame");
+    load_case("pair_half");
+    configure_case();
+    reg_read(FRAMES, value);
+    streams = streams_started;
+    frames = frames_cut;
+    done = frames_done;
+    fire_pair(next_slot(20), "pair_half");
+    wait_stream(streams + 1);
+    cut_armed = 1'b1;
+    core_reset_at_frame_end(CORE_RESET_BEFORE_LAST_WORD_NS);
+    wait_ns(1000.0);
+    cut_armed = 1'b0;
+    reg_write(CTRL, 32'(case_elem_en));
+    if (frames_cut != frames) begin
+      note("CORE_RST came before the last word");
+      expect_reg(FRAMES, value, "FRAMES after a frame cut at its last word");
+    end else begin
+      if (frames_done != done + 1)
+        fail("frame not complete after CORE_RST at its last word");
+      expect_reg(FRAMES, value + 1, "FRAMES after CORE_RST in the cycle after the last word");
+    end
+    expect_phase("after CORE_RST right after the last word");
   endtask
 
   initial begin

@@ -6,8 +6,9 @@ module mbist_engine_tb;
   logic       rst_n;
   logic       cmd_mbist_start;
   logic       ctrl_mbist_en;
+  logic       ctrl_core_rst;
   logic [2:0] seq_state;
-  logic       streaming;
+  logic       stream_busy;
   logic [8:0] sram_fail;
   logic [8:0] bist_sel;
   logic       bist_men;
@@ -28,6 +29,11 @@ module mbist_engine_tb;
   logic       ref_clk;
 
   assign clk = core_clk;
+
+  // the collars sit in the datapath reset, which CORE_RST holds
+  logic       rst_dp_n;
+
+  assign rst_dp_n = rst_n && !ctrl_core_rst;
 
   root_gate u_cg_mbist (
     .clk     (core_clk),
@@ -54,7 +60,7 @@ module mbist_engine_tb;
 
     sram_64x64 u_hist (
       .clk        (band_clk[k]),
-      .rst_n      (rst_n),
+      .rst_n      (rst_dp_n),
       .scan_en    (1'b0),
       .test_mode  (1'b0),
       .ce         (1'b0),
@@ -75,7 +81,7 @@ module mbist_engine_tb;
 
     sram_512x64 u_line (
       .clk        (band_clk[k]),
-      .rst_n      (rst_n),
+      .rst_n      (rst_dp_n),
       .scan_en    (1'b0),
       .test_mode  (1'b0),
       .ce         (1'b0),
@@ -105,7 +111,7 @@ module mbist_engine_tb;
 
   sram_256x16 u_ref (
     .clk        (ref_clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_dp_n),
     .scan_en    (1'b0),
     .test_mode  (1'b0),
     .ce         (1'b0),
@@ -188,11 +194,12 @@ module mbist_engine_tb;
   logic [8:0]  req_prev = '0;
   int          srams_done = 0;
   int          accesses = 0;
+  bit          cutting = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n) begin
       if (bist_sel != sel_prev) begin
-        if (since_access < 2) begin
+        if (since_access < 2 && !cutting) begin
           $display("ERROR %0t: bist_sel changed %0d cycles after an access", $time, since_access);
           errors++;
         end
@@ -210,7 +217,7 @@ module mbist_engine_tb;
           build_march(words_of(current));
           index = 0;
         end else begin
-          if (index != exp_op.size()) begin
+          if (index != exp_op.size() && !cutting) begin
             $display("ERROR %0t: SRAM %0d released after %0d of %0d accesses", $time, current, index, exp_op.size());
             errors++;
           end
@@ -305,8 +312,9 @@ module mbist_engine_tb;
     rst_n = 1'b0;
     cmd_mbist_start = 1'b0;
     ctrl_mbist_en = 1'b0;
+    ctrl_core_rst = 1'b0;
     seq_state = 3'd1;
-    streaming = 1'b0;
+    stream_busy = 1'b0;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);
@@ -323,7 +331,7 @@ module mbist_engine_tb;
 
     // start waits for the sequencer and the stream
     ctrl_mbist_en <= 1'b1;
-    streaming <= 1'b1;
+    stream_busy <= 1'b1;
     fork
       run_test(9'h000, 300);
       begin
@@ -338,7 +346,7 @@ module mbist_engine_tb;
           $display("ERROR: MBIST ran while a frame streamed");
           errors++;
         end
-        streaming <= 1'b0;
+        stream_busy <= 1'b0;
       end
     join
 
@@ -356,7 +364,7 @@ module mbist_engine_tb;
 
     // a start that waits for a stream lapses when the enable is cleared
     seq_state <= 3'd0;
-    streaming <= 1'b1;
+    stream_busy <= 1'b1;
     accesses = 0;
     @(posedge clk);
     cmd_mbist_start <= 1'b1;
@@ -393,7 +401,7 @@ module mbist_engine_tb;
 
     // it does not resume when the enable returns, and a new start runs
     ctrl_mbist_en <= 1'b1;
-    streaming <= 1'b0;
+    stream_busy <= 1'b0;
     repeat (50) @(posedge clk);
     if (mbist_busy || mbist_done || (accesses != 0)) begin
       $display("ERROR: lapsed start resumed");
@@ -426,6 +434,70 @@ module mbist_engine_tb;
       errors++;
     end
 
+    // CORE_RST ends a running test at once, a start under it is ignored, and
+    // the next test runs whole
+    ctrl_mbist_en <= 1'b1;
+    seq_state <= 3'd0;
+    stream_busy <= 1'b0;
+    srams_done = 0;
+    accesses = 0;
+    @(posedge clk);
+    cmd_mbist_start <= 1'b1;
+    @(posedge clk);
+    cmd_mbist_start <= 1'b0;
+    wait (accesses == 700);
+    cutting = 1'b1;
+    @(negedge clk);
+    ctrl_core_rst = 1'b1;
+    repeat (2) @(negedge clk);
+    if (mbist_busy || mbist_done || (mbist_fail != 9'd0) || (bist_sel != 9'd0) || bist_men || (mbist_clk_req != 9'd0)) begin
+      $display("ERROR: CORE_RST in a test leaves busy %b done %b flags %b sel %b men %b clock request %b", mbist_busy,
+               mbist_done, mbist_fail, bist_sel, bist_men, mbist_clk_req);
+      errors++;
+    end
+    cutting = 1'b0;
+    @(posedge clk);
+    cmd_mbist_start <= 1'b1;
+    @(posedge clk);
+    cmd_mbist_start <= 1'b0;
+    repeat (20) @(posedge clk);
+    if (mbist_busy || (bist_sel != 9'd0)) begin
+      $display("ERROR: MBIST_START taken while CORE_RST is set");
+      errors++;
+    end
+    @(negedge clk);
+    ctrl_core_rst = 1'b0;
+    repeat (50) @(posedge clk);
+    if (mbist_busy || mbist_done || (bist_sel != 9'd0)) begin
+      $display("ERROR: test resumed after CORE_RST");
+      errors++;
+    end
+    run_test(9'h000, 300);
+
+    // CORE_RST also ends a start that waits for the sequencer
+    seq_state <= 3'd3;
+    accesses = 0;
+    @(posedge clk);
+    cmd_mbist_start <= 1'b1;
+    @(posedge clk);
+    cmd_mbist_start <= 1'b0;
+    repeat (10) @(posedge clk);
+    @(negedge clk);
+    ctrl_core_rst = 1'b1;
+    repeat (2) @(negedge clk);
+    if (mbist_busy || mbist_done) begin
+      $display("ERROR: CORE_RST leaves a waiting start busy %b done %b", mbist_busy, mbist_done);
+      errors++;
+    end
+    @(negedge clk);
+    ctrl_core_rst = 1'b0;
+    seq_state <= 3'd0;
+    repeat (50) @(posedge clk);
+    if (mbist_busy || (accesses != 0)) begin
+      $display("ERROR: waiting start resumed after CORE_RST");
+      errors++;
+    end
+
     if (errors == 0) begin
       $display("PASS mbist_engine_tb");
     end else begin
@@ -435,7 +507,7 @@ module mbist_engine_tb;
   end
 
   initial begin
-    #2ms;
+    #3ms;
     $display("FAIL mbist_engine_tb: watchdog");
     $finish;
   end

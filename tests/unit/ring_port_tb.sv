@@ -25,7 +25,7 @@ module ring_port_tb;
   logic        streaming = 1'b0;
   logic        fire_drop = 1'b0;
   logic        pair_drop = 1'b0;
-  logic        frame_done = 1'b0;
+  logic        frame_sent = 1'b0;
   logic        est_done = 1'b0;
   logic [15:0] phase = '0;
   logic        mbist_busy = 1'b0;
@@ -145,7 +145,7 @@ module ring_port_tb;
       .streaming       (streaming),
       .fire_drop       (fire_drop),
       .pair_drop       (pair_drop),
-      .frame_done      (frame_done),
+      .frame_sent      (frame_sent),
       .est_done        (est_done),
       .phase           (phase),
       .mbist_busy      (mbist_busy),
@@ -295,11 +295,11 @@ module ring_port_tb;
       @(negedge core_clk);
       fire_drop = (k < fire_n);
       pair_drop = (k < pair_n);
-      frame_done = (k < frame_n);
+      frame_sent = (k < frame_n);
       @(negedge core_clk);
       fire_drop = 1'b0;
       pair_drop = 1'b0;
-      frame_done = 1'b0;
+      frame_sent = 1'b0;
     end
   endtask
 
@@ -504,11 +504,11 @@ module ring_port_tb;
     @(negedge core_clk);
     fire_drop = 1'b1;
     pair_drop = 1'b1;
-    frame_done = 1'b1;
+    frame_sent = 1'b1;
     repeat (65539) @(negedge core_clk);
     fire_drop = 1'b0;
     pair_drop = 1'b0;
-    frame_done = 1'b0;
+    frame_sent = 1'b0;
     expect_read(2, 8'h0A, 32'd65535, "FIRE_DROPS saturates");
     expect_read(2, 8'h0B, 32'd65535, "PAIR_DROPS saturates");
     expect_read(2, 8'h0C, 32'd3, "FRAMES wraps");
@@ -666,6 +666,34 @@ module ring_port_tb;
     expect_read(0, 8'h0E, 32'd0, "SCRATCH after rst_n");
     expect_read(1, 8'h04, 32'd0, "NCO_FREQ after rst_n");
     $display("ok rst_n in mid-frame");
+
+    // write frames that a run of ones ends: the run starts at bit first, the
+    // frame ends at its 34th one, and a write is taken only if its last DATA
+    // bit (bit 60) comes before
+    for (int first = 25; first <= 28; first++) begin
+      sent_frame = make_frame(0, 1'b1, 8'h0E, 32'd0);
+      for (int k = 0; k < first; k++) begin
+        @(negedge ring_clk);
+        host_din = sent_frame[k];
+      end
+      ones(128 + PARTS);
+      zeros(67);
+      expect_read(0, 8'h0E, first == 28 ? 32'hFFFF_FFFF : 32'd0,
+                  $sformatf("SCRATCH after a write frame with ones from bit %0d", first));
+    end
+    sent_frame = make_frame(1, 1'b1, 8'h01, 32'h0000_00FF);
+    for (int k = 0; k < 27; k++) begin
+      @(negedge ring_clk);
+      host_din = sent_frame[k];
+    end
+    ones(128 + PARTS);
+    zeros(67);
+    expect_read(1, 8'h01, 32'h0000_00FF, "CTRL of part 1 after a write frame with ones from bit 27");
+    if (rst_dp_n !== '1 || mbist_en !== '0) begin
+      $display("ERROR soft reset or MBIST_EN set by a write frame that ones ended");
+      errors++;
+    end
+    $display("ok write frames ended by ones");
 
     // test mode holds every reset released
     test_mode = 1'b1;

@@ -62,10 +62,10 @@ module stream_engine_tb;
   logic             out_phase;
   logic             word_valid;
   logic             word_first;
+  logic             word_last;
   logic [11:0]      word_data;
   logic             streaming;
   logic             stream_first_word;
-  logic             frame_done;
   logic [3:0]       stream_bands;
 
   stream_engine dut (
@@ -88,14 +88,15 @@ module stream_engine_tb;
     .out_phase         (out_phase),
     .word_valid        (word_valid),
     .word_first        (word_first),
+    .word_last         (word_last),
     .word_data         (word_data),
     .streaming         (streaming),
     .stream_first_word (stream_first_word),
-    .frame_done        (frame_done),
     .stream_bands      (stream_bands)
   );
 
   // output port
+  logic        frame_sent;
   logic        out_clk;
   logic [11:0] out_data;
   logic        out_frame;
@@ -107,8 +108,10 @@ module stream_engine_tb;
     .scan_en    (scan_en),
     .word_valid (word_valid),
     .word_first (word_first),
+    .word_last  (word_last),
     .word_data  (word_data),
     .out_phase  (out_phase),
+    .frame_sent (frame_sent),
     .out_clk    (out_clk),
     .out_data   (out_data),
     .out_frame  (out_frame),
@@ -170,7 +173,7 @@ module stream_engine_tb;
   bit          frame_open = 1'b0;
   int          frames_seen = 0;
   int          first_words = 0;
-  int          frames_done = 0;
+  int          frames_sent = 0;
   int          saturations = 0;
 
   function automatic longint sx(input logic [15:0] value);
@@ -285,8 +288,8 @@ module stream_engine_tb;
     if (stream_first_word) begin
       first_words++;
     end
-    if (frame_done) begin
-      frames_done++;
+    if (frame_sent) begin
+      frames_sent++;
     end
   end
 
@@ -394,8 +397,8 @@ module stream_engine_tb;
     if ((frames_seen != frames_before + 1) || streaming || (stream_bands != 4'd0)) begin
       fail($sformatf("%s: frame not sent whole (%0d of %0d words)", where, word_index, expected.size()));
     end
-    if ((first_words != frames_seen) || (frames_done != frames_seen)) begin
-      fail($sformatf("%s: %0d first-word and %0d frame_done pulses for %0d frames", where, first_words, frames_done, frames_seen));
+    if ((first_words != frames_seen) || (frames_sent != frames_seen)) begin
+      fail($sformatf("%s: %0d first-word and %0d frame_sent pulses for %0d frames", where, first_words, frames_sent, frames_seen));
     end
     $display("%s: %0d words, rc %0d rs %0d", where, expected.size(), signed'(rc), signed'(rs));
   endtask
@@ -416,11 +419,11 @@ module stream_engine_tb;
   // emit that finds nothing left and raises frame_done
   task automatic start_at_frame_end(input int offset, input string where);
     int     frames_before;
-    int     done_before;
+    int     sent_before;
     int     firsts_before;
     longint end_cycle;
     frames_before = frames_seen;
-    done_before = frames_done;
+    sent_before = frames_sent;
     firsts_before = first_words;
     refuse_mode = 0;
     pair_elem_en = 8'h01;
@@ -465,12 +468,12 @@ module stream_engine_tb;
     if (frames_seen != frames_before + 2) begin
       fail($sformatf("%s: second frame not sent whole (%0d of %0d words)", where, word_index, expected.size()));
     end
-    if ((first_words - firsts_before != 2) || (frames_done - done_before != 2)) begin
-      fail($sformatf("%s: %0d first-word and %0d frame_done pulses for %0d frames sent whole", where,
-                     first_words - firsts_before, frames_done - done_before, frames_seen - frames_before));
+    if ((first_words - firsts_before != 2) || (frames_sent - sent_before != 2)) begin
+      fail($sformatf("%s: %0d first-word and %0d frame_sent pulses for %0d frames sent whole", where,
+                     first_words - firsts_before, frames_sent - sent_before, frames_seen - frames_before));
     end
-    $display("%s: %0d words twice, %0d frame_done pulses, streaming low %0d cycles, out_valid low %0d cycles between the frames",
-             where, expected.size(), frames_done - done_before, streaming_low, valid_low);
+    $display("%s: %0d words twice, %0d frame_sent pulses, streaming low %0d cycles, out_valid low %0d cycles between the frames",
+             where, expected.size(), frames_sent - sent_before, streaming_low, valid_low);
   endtask
 
   initial begin
