@@ -58,7 +58,9 @@ module ddc_pair_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (dec_valid) begin
+    if (!rst_n) begin
+      held_word <= '0;
+    end else if (dec_valid) begin
       expect_t e;
       if (expected.size() == 0) begin
         $display("ERROR cycle %0d: dec_valid with nothing expected", cycle);
@@ -158,6 +160,28 @@ module ddc_pair_tb;
     repeat (gap - 1) @(negedge clk);
   endtask
 
+  // rst_n between frames drops what is in flight and clears every register, so
+  // the next frame, with no first mark, counts as frame 1 of a cleared block
+  task automatic reset_between_frames();
+    @(negedge clk);
+    rst_n = 1'b0;
+    expected.delete();
+    for (int e = 0; e < 2; e++) begin
+      for (int q = 0; q < 2; q++) begin
+        i1[e][q] = '0;
+        i2[e][q] = '0;
+        i3[e][q] = '0;
+        d1[e][q] = '0;
+        c1p[e][q] = '0;
+        c2p[e][q] = '0;
+      end
+    end
+    frame = 1;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+  endtask
+
   initial begin
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -169,6 +193,20 @@ module ddc_pair_tb;
       frames = $urandom_range(1, 300);
       send_frame(1'b1, 3 + $urandom_range(0, 3), 0);
       for (int k = 1; k < frames; k++) begin
+        send_frame(1'b0, 3 + $urandom_range(0, 3), 0);
+      end
+    end
+
+    // rst_n in mid-block, then frames with no first mark
+    for (int run = 0; run < 6; run++) begin
+      int frames;
+      frames = $urandom_range(20, 200);
+      send_frame(1'b1, 3 + $urandom_range(0, 3), 0);
+      for (int k = 1; k < frames; k++) begin
+        send_frame(1'b0, 3 + $urandom_range(0, 3), 0);
+      end
+      reset_between_frames();
+      for (int k = 0; k < 40; k++) begin
         send_frame(1'b0, 3 + $urandom_range(0, 3), 0);
       end
     end

@@ -306,6 +306,14 @@ module mbist_engine_tb;
       $display("ERROR: busy or clock request after done");
       errors++;
     end
+
+    // the result holds until the next start
+    repeat (10) @(posedge clk);
+    if (!mbist_done || mbist_busy || (mbist_fail != faults)) begin
+      $display("ERROR: 10 cycles after done: busy %b done %b flags %b, expected flags %b", mbist_busy, mbist_done,
+               mbist_fail, faults);
+      errors++;
+    end
   endtask
 
   initial begin
@@ -450,9 +458,10 @@ module mbist_engine_tb;
     @(negedge clk);
     ctrl_core_rst = 1'b1;
     repeat (2) @(negedge clk);
-    if (mbist_busy || mbist_done || (mbist_fail != 9'd0) || (bist_sel != 9'd0) || bist_men || (mbist_clk_req != 9'd0)) begin
-      $display("ERROR: CORE_RST in a test leaves busy %b done %b flags %b sel %b men %b clock request %b", mbist_busy,
-               mbist_done, mbist_fail, bist_sel, bist_men, mbist_clk_req);
+    if (mbist_busy || mbist_done || (mbist_fail != 9'd0) || (bist_sel != 9'd0) || bist_men || bist_wen || bist_ren
+        || bist_clear || (mbist_clk_req != 9'd0)) begin
+      $display("ERROR: CORE_RST in a test leaves busy %b done %b flags %b sel %b men %b wen %b ren %b clear %b clock request %b",
+               mbist_busy, mbist_done, mbist_fail, bist_sel, bist_men, bist_wen, bist_ren, bist_clear, mbist_clk_req);
       errors++;
     end
     cutting = 1'b0;
@@ -468,8 +477,9 @@ module mbist_engine_tb;
     @(negedge clk);
     ctrl_core_rst = 1'b0;
     repeat (50) @(posedge clk);
-    if (mbist_busy || mbist_done || (bist_sel != 9'd0)) begin
-      $display("ERROR: test resumed after CORE_RST");
+    if (mbist_busy || mbist_done || (bist_sel != 9'd0) || bist_clear) begin
+      $display("ERROR: test resumed after CORE_RST (busy %b done %b sel %b clear %b)", mbist_busy, mbist_done, bist_sel,
+               bist_clear);
       errors++;
     end
     run_test(9'h000, 300);
