@@ -117,6 +117,10 @@ Figures from the sign-off command are marked "sign-off"; the others come from th
 
 The half-aperture ratio passes since the phase estimator's CORDIC and sum registers and the stream engine sit behind local clock gates (runs/power-2.rst, the one RTL change after freeze, reviewed as design review R20 to R24). The ECO runs in two rounds, the second from the first's own extraction. It upsizes every driver that the extraction finds over a slew or capacitance limit before its repair, puts each hold cell at its loads so that no weak delay cell drives a wire round the SRAM column's end, and buffers slow register clock pins (runs/eco-1.rst). Runs are recorded in `runs/index.rst`.
 
+## Known limits
+
+**Output pads at the board load.** The 16 outputs (out_clk, out_data, out_frame, out_valid and ring_dout, each an sg13g2_IOPadOut16mA) are timed at 5 pF, which is 2.4 times the pad pin's max_capacitance of 2.10 pF at the slow corner. Their edge there, 2.08 ns, is 1.7 times the I/O library's default_max_transition of 1.2 ns, which applies because the pin declares no max_transition of its own. The sign-off configuration excuses both limits by holding these pins to the range of the pad's timing tables (1 to 15 pF), which contains the load, and no stronger output pad exists (sg13g2_IOPadOut30mA declares 2.63 pF). The integration notes list the miss under Known limits.
+
 ## Layout of the repository
 
 | Folder | Contents |
