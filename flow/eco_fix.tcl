@@ -1,8 +1,14 @@
-# openroad flow/eco_fix.tcl with DATABASE, FIXES, OUTPUT, PLATFORM_DIR, MIN_ROUTING_LAYER and MAX_ROUTING_LAYER set
+# openroad flow/eco_fix.tcl with DATABASE, FIXES, OUTPUT, SLOW_LIBS, PLATFORM_DIR, MIN_ROUTING_LAYER and
+# MAX_ROUTING_LAYER set
 # Each line of FIXES is one repair of the ECO's routed database, from the sign-off command's findings on it:
 #   upsize INSTANCE MASTER    the cell takes the larger master, and its nets are routed again
 #   reroute LAYER X Y         every signal net with a wire shape on LAYER within 1 um of (X, Y) um is routed again
+#   electrical                every pin that the ECO's last extraction put over its slew or capacitance limit gets a
+#                             buffer beside its driver (below)
 # A line that matches nothing stops the stage, since the list belongs to one routed database.
+foreach library $::env(SLOW_LIBS) {
+  read_liberty $library
+}
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -119,12 +125,84 @@ foreach line [split [read $file] \n] {
       puts "ECO fix: [llength $nets] nets near ($x, $y) on $layer to route again: [lmap net $nets {$net getName}]"
       lappend reroute {*}$nets
     }
+    electrical {
+      # the ECO's last check: the third round's where it ran, else the second's
+      set list ""
+      foreach folder [list "[file dirname $::env(DATABASE)]3" "[file dirname $::env(DATABASE)]2"] {
+        if {[file exists $folder/6_final.odb] && [file exists $folder/6_electrical.txt]} {
+          set list $folder/6_electrical.txt
+          break
+        }
+      }
+      if {$list eq ""} {
+        error "ECO fix: no electrical list of the ECO's last check beside [file dirname $::env(DATABASE)]"
+      }
+      set pins [open $list]
+      set entries [split [string trim [read $pins]] \n]
+      close $pins
+      puts "ECO fix: [llength $entries] pins in $list"
+      foreach entry $entries {
+        lassign $entry name limit value
+        set slash [string last / $name]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL" || [set load [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"} {
+          error "ECO fix: pin $name of the electrical list not found"
+        }
+        set net [$load getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver eq ""} {
+          error "ECO fix: no driver on [$net getName], the net of $name"
+        }
+        # A delay cell legalised far from its one load, on the other side of an SRAM, is moved back to its own driver
+        # so that it keeps its delay on a short wire, and the buffer drives the long one.
+        set source [$driver getInst]
+        if {[string match sg13g2_dlygate* [[$source getMaster] getName]] && [llength [$net getITerms]] == 2} {
+          foreach iterm [[[$source findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+              $source setLocation {*}[[$iterm getInst] getLocation]
+              lappend changed $source
+              puts "ECO fix: delay cell [$source getName] moved to its driver [[$iterm getInst] getName]"
+            }
+          }
+        }
+        lassign [$source getLocation] x y
+        set label eco_fix_buffer_[llength $changed]
+        set sta_pin [get_pins -quiet "[$inst getName]/[[$load getMTerm] getName]"]
+        if {[llength $sta_pin] != 1} {
+          error "ECO fix: pin $name not found by the timer"
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $sta_pin]] \
+          -load_pins [list [get_full_name $sta_pin]] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $label -net_name ${label}_net
+        set buffer ""
+        foreach iterm [[$load getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+          }
+        }
+        if {$buffer eq "" || $buffer eq $source} {
+          error "ECO fix: no buffer on the net of $name after insert_buffer"
+        }
+        lappend changed $buffer
+        puts "ECO fix: $name at $value against $limit, [$buffer getName] beside [$source getName]"
+      }
+    }
     default {
       error "ECO fix: line not understood: $line"
     }
   }
 }
 close $file
+if {![llength $changed] && ![llength $reroute]} {
+  puts "ECO fix: nothing to repair"
+  file copy -force $::env(DATABASE) $::env(OUTPUT)
+  exit
+}
 
 # placement of the changed cells alone
 set locked {}
