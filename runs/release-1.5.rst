@@ -1,0 +1,79 @@
+release-1.5: six faults at the pins mended, in a new layout on the stock tree
+============================================================================
+
+Release 1.5 mends six faults at the pins that a self-checking simulation of release 1.4's RTL (2c4d931) found on legal input, and builds the chip again from the mended RTL. The constraints, the bench's cases, the sign-off margins and the limits are unchanged. The flow differs from release 1.3's in the ECO, which now routes the nets on a non-default rule from nothing before each detailed route, checks every routed net for an open wire, and runs a third round where the second's extraction shows a slew or capacitance pin over its limit. The stock clock tree is the default again (route-4).
+
+The faults and their mends
+--------------------------
+
+=================================================== ============================================================ ==================================================
+Fault                                               Cause                                                        Mend
+=================================================== ============================================================ ==================================================
+write frame ended by a run of ones still performed  the overrun counted only the ones before the current bit,   the overrun counts the current bit, and the write
+                                                    and the write at the last DATA bit was not gated by it       is gated by it (ring_port)
+MBIST started between ESTIMATE and the stream       stream_start and streaming are a cycle apart, and the        the engine waits on streaming or stream_start
+                                                    engine waited on streaming alone                             (pcp_core, mbist_engine)
+COEF_DATA under CORE_RST hung the register file     the reference store's handshake is in the datapath reset,    COEF_DATA is refused and locked at the ring port
+                                                    so coef_ack never came                                       under CORE_RST (reg_file)
+stray decimated samples ended a gate 13.5 us early  dec_valid of a band outside the pair stays high when its     only the pair's own bands are read (sequencer)
+                                                    clock stops in a cycle in which it is high
+FRAMES missed a frame that CORE_RST followed        frame_done was on the datapath reset, one emit after the     the output port counts the frame once its last
+                                                    last word                                                    word is in its registers (word_last, frame_sent)
+MBIST DONE with no SRAM tested under CORE_RST       the engine is on rst_ctrl_n and the collars on rst_dp_n      CORE_RST ends a waiting or running test, and a
+                                                                                                                 start under it is ignored (mbist_engine)
+=================================================== ============================================================ ==================================================
+
+Every handshake from logic on rst_ctrl_n into logic on rst_dp_n was read for the same wait: the coefficient access and the memory test are the only two, and the other signals from the datapath to the register file are status levels and pulses. The other pulse registers on a gated clock that logic on another clock reads (xp_valid, lb_rd_valid, est_done, coef_ack) are either masked by the reader with the pair's bands or cleared while their clock still runs.
+
+Each fault has a test that fails on 2c4d931's RTL and passes on the mended RTL (a94f6fa), in the top-level bench or in the unit bench of its block. The top-level bench's twelve runs are unchanged in number; the new scenarios sit inside the ring, mbist, early_fires and resets runs:
+
+=========================== ============================================================== ================================================================
+Fault                       Test                                                           Fails on 2c4d931 with
+=========================== ============================================================== ================================================================
+ring ones                   ring run and ring_port_tb: ones from bits 25 to 28 of a write  SCRATCH after a write frame with ones from bit 26: register 0e
+                            to SCRATCH, and CTRL of a chain's second part                  reads ffffffff, expected 0badf00d
+MBIST in a B gate           mbist run: CTRL = 0x4FF and CMD = 0x4 in pair_full's B gate    854 of 5462 words differ from the model: word 2602 is 40b,
+                                                                                           expected a0b
+COEF_DATA under CORE_RST    ring run: write and read refused, COEF_ADDR kept, later        COEF_DATA write during CORE_RST acknowledged
+                            accesses served
+stray decimated samples     early_fires run: a four-element pair fired during an           frame pair_half started 185.2 us after the one before
+                            eight-element frame, a band 2 or 3 sample aimed at the
+                            stream's last band-clock cycle
+FRAMES after CORE_RST       resets run: CORE_RST in the core cycle after the last word     FRAMES after CORE_RST in the cycle after the last word: register
+                                                                                           0c reads 00000001, expected 00000002
+MBIST under CORE_RST        mbist run and mbist_engine_tb: a start under CORE_RST, and     MBIST_START with CORE_RST set: register 09 reads 00020000,
+                            CORE_RST 40 us into a test                                     expected 00000000
+=========================== ============================================================== ================================================================
+
+The stream engine's unit bench counts the output port's frame_sent now, and its listed miss (a stream start in the emit that ends a frame) passes, so it left tests/unit/misses.txt. Two of the tests aim at a single core cycle with constants measured on the RTL (168.5 ns for the stray sample, 30.4 ns for the CORE_RST write), so a later change of those latencies can make them pass without reaching their corner. The mutant draw on the mended RTL caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The four survivors (an integrator register never reset, the flags cleared at a start, the FIFO's core-side reset, bist_clear after CORE_RST) change nothing at the pins, and each has a unit check that fails on it: ddc_pair_tb, mbist_engine_tb and the new reset_control_tb.
+
+The balanced tree
+-----------------
+
+The first run of the mended RTL, bal15, used the balanced tree, then the default, and stopped in the hold repair after global route with GRT-0183 (runs/route-4.rst). The estimator's band 1 registers lie on both sides of band 1's line buffer, and their clock branch crosses it. 2ce1ca6 makes the stock tree the default, as release 1.3 did, and release 1.5 is built with it.
+
+The run
+-------
+
+rel15 was one ``make signoff NUM_CORES=8`` in a fresh clone at 2ce1ca6 with an empty build folder and an empty HOME. Commits after 2ce1ca6 add tests, unit checks, documents and records, and change nothing that a stage of the flow reads; the sign-off command's bench, coverage and mutants on the final bench are given apart below.
+
+======================== =============
+Stage                    Time
+======================== =============
+synthesis                1.2 min
+floorplan                0.4 min
+global placement         4.3 min
+placement                2.8 min
+clock tree               1.9 min
+global route             8.6 min
+detailed route           72.4 min
+final                    4.0 min
+======================== =============
+
+The ECO's first round read +0.218 ns of setup and -0.647 ns of hold on the sign-off extraction of the routed database, inserted 496 and 84 hold buffers, 7 and 6 copies for other streets and bands and 13 repair buffers, upsized 2 drivers, took the wires of 598 nets and routed the 406 nets on a non-default rule from nothing. It needed three antenna repair rounds, and flow/open_nets.tcl found no open net after it. Its extraction read +0.374 ns of setup and -0.014 ns of hold.
+
+The second round, from the first's extraction, added 46 and 13 hold cells and 7 repair buffers, upsized 2 read-data registers of band 1's line buffer, took the wires of 78 nets and needed one antenna repair round. Its extraction read +0.382 ns of setup and +0.004 ns of hold, and eco_check.tcl listed two pins over their slew limit, the reference SRAM's A_BIST_ADDR[0] and A_BIST_ADDR[7] at 0.76 and 0.73 ns against 0.60. Each is driven by a hold cell of the first round (hold20841, hold20837, sg13g2_dlygate4sd3_1) that the legalizer had put at x = 927.4 um, on the west side of the SRAM, which stands rotated with its pins facing east at x = 1,055.4 um. The third round, which the list started, found no larger size for a delay cell, added 6 hold cells and 1 buffer, took the wires of 8 nets and left the same two pins (hold +0.018 ns). The whole ECO stage took 137 min.
+
+scripts/eco_hold_margin.py on the three rounds: the first round's estimate was optimistic by up to 0.223 ns at the fast corner (99th percentile 0.046 ns), over the 0.15 ns margin, and five endpoints read a hold miss on its extraction, which the second round repaired. Measured endpoints lost up to 0.060 ns in the first round and 0.049 ns in the second, over the 0.02 ns guard; no endpoint read a hold miss on the third round's extraction at any corner.
+
+The eco-fix stage read the third round's list (flow/eco_fixes.txt holds the one line ``electrical``). It moved each of the two hold cells back to the collar register that drives it and put an sg13g2_buf_4 beside it on the net to the SRAM pin.

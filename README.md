@@ -8,6 +8,21 @@ The picture shows the final chip of release 1.4 after its ECO, drawn by scripts/
 
 **Sign-off status: SIGNOFF OPEN, with only the tool row open, for release 1.3.** Release 1.3 is commit ac3e358. Its run, stock13, was one `make signoff NUM_CORES=6 CLOCK_BALANCE=0` in a fresh clone at 285de32 with an empty build folder and an empty HOME, from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts, then `signoff run --release` on the same database (runs/release-1.3.rst). ac3e358 makes CLOCK_BALANCE = 0 the default and changes nothing else that a stage reads, and no run was made at ac3e358 itself. The make target's verdict is `SIGNOFF OPEN lomond_pcp (not signed off): 28 passed; open: routing`, and the release bars read `28 passed; failed: routing, record`, where record compared this run with release 1.2's figures in runs/signoff.csv, which now holds this run's. The one open item is `lomond_pcp:routing:top_layer`, the tool row below. Setup, hold, slew, capacitance, clock-pin slew, port skew, crossings, IR, DRC, LVS and antennas are met. Every project script passes except clock_latency.py (register spread 2.532 ns against 0.5) and delay_cells.py (3,234 hold cells against 600), which keep their bars, so the make target exits non-zero. The design is therefore not signed off in the command's sense (only SIGNOFF PASS is), and the tool row stays open with its stand-in. Release 1.1 (f236162) gave the same verdict on the same routed database before its ECO, and releases 1.0 and 1.2 are unchanged. runs/signoff.csv holds the figures of release 1.3's run. Release 1.4, which carries the balanced clock tree through the ECO (CLOCK_BALANCE = 1 by default since 393f608), fails electrical on two slew pins of one net and drc on one Metal2 spacing marker (runs/release-1.4.rst), so release 1.3 remains the chip.
 
+## Release 1.5
+
+Release 1.5 mends six faults at the pins that a self-checking simulation of release 1.4's RTL found on legal input, and builds the chip again from the mended RTL on the stock clock tree. Each fault has a test that fails on release 1.4's RTL (2c4d931) and passes on release 1.5's, in the top-level bench or in the unit bench of its block (runs/release-1.5.rst).
+
+| Fault | Mend |
+|---|---|
+| A write frame that a run of ones ended at its last DATA bit was still performed | the ring port's overrun counts the current bit, and gates the write |
+| MBIST could start between ESTIMATE and the stream, and overwrite the line buffers under the frame | the memory test waits while streaming or stream_start is high |
+| A COEF_DATA access under CTRL.CORE_RST hung every later register access until rst_n | COEF_DATA is refused under CORE_RST, as during MBIST |
+| A band outside the pair fed stray decimated samples, ending a gate up to 13.5 us early | the sequencer reads dec_valid from the pair's own bands only |
+| FRAMES missed a frame sent whole when CORE_RST came just after its last word | the output port counts each frame once its last word is in the output registers |
+| MBIST reported DONE with no SRAM tested under CORE_RST, and false flags after a CORE_RST in a test | CORE_RST ends a waiting or running test, and a start under it is ignored |
+
+The interface and the integration notes now state these behaviours and eleven more outcomes that they left open, and correct the host's zeros after a ring reset (67) and the memory test procedure (CMD.RESTART first).
+
 ## Release 1.4
 
 Release 1.4 carries the balanced clock tree through the ECO. The ECO now routes every net on a non-default rule from nothing before each detailed route, since the router cut 261 of the clock nets whose wide-rule wires it read back from a routed database, and it checks every routed net for a wire that leaves a pin apart (flow/open_nets.tcl). Hold is repaired in the flow after the tree (0.06 ns) and after global route (0.11 ns), margins measured as the 95th and 99th percentiles of each stage's optimism against the sign-off extraction, and the ECO leaves out of its repair the endpoints that the extraction measured at 0.02 ns or more (design review R50 to R66). Its run, rel14, built 6ae79a3 in a fresh clone, stopped in the ECO's report script after both rounds, and was resumed in the same build folder at 9a7ae14, which fixes that script only (runs/release-1.4.rst).
