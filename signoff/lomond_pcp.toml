@@ -24,10 +24,10 @@ reason = "The synthesized netlist has no chains; they are stitched after global 
 
 # The core supplies enter at the five core pad pairs. Each point lies on the top-metal wire that joins the pad to
 # the core grid, next to the pad. The west and east VDD pads meet TopMetal2 stripes of the core grid, which follow
-# the core's origin, and the core's size follows the synthesized area (1,848.48 um since the estimator's local
-# gates, 1,844.64 um before), so those two points move with it.
+# the core's origin, and the core's size follows the synthesized area (1,844.64 um in release 1.5, 1,848.48 um in
+# releases 1.1 to 1.4), so those two points move with it.
 [power]
-sources.VDD = [["TopMetal2", 345.44, 788.5], ["TopMetal2", 1788.99, 304.44], ["TopMetal2", 2217.76, 1620.1],
+sources.VDD = [["TopMetal2", 345.44, 792.28], ["TopMetal2", 1788.99, 304.44], ["TopMetal2", 2217.76, 1623.88],
                ["TopMetal2", 1402.99, 2265.76], ["TopMetal2", 1981.99, 2265.76]]
 sources.VSS = [["TopMetal2", 310.5, 871.65], ["TopMetal2", 1815.65, 310.5], ["TopMetal2", 2259.5, 1658.65],
                ["TopMetal2", 1429.65, 2259.5], ["TopMetal2", 2008.65, 2259.5]]
