@@ -77,3 +77,48 @@ The second round, from the first's extraction, added 46 and 13 hold cells and 7 
 scripts/eco_hold_margin.py on the three rounds: the first round's estimate was optimistic by up to 0.223 ns at the fast corner (99th percentile 0.046 ns), over the 0.15 ns margin, and five endpoints read a hold miss on its extraction, which the second round repaired. Measured endpoints lost up to 0.060 ns in the first round and 0.049 ns in the second, over the 0.02 ns guard; no endpoint read a hold miss on the third round's extraction at any corner.
 
 The eco-fix stage read the third round's list (flow/eco_fixes.txt holds the one line ``electrical``). It moved each of the two hold cells back to the collar register that drives it and put an sg13g2_buf_4 beside it on the net to the SRAM pin.
+
+The clone was moved from 2ce1ca6 to 0a13a1e while the third round ran. Between the two, the flow's stages read changed files only in the eco-fix stage, which had not started (flow/eco_fix.tcl gained the electrical repair and flow/eco_fixes.txt its one line), and the sign-off command, which started later, read the final bench and unit checks. The eco-fix stage took 12.8 min, its route ended with 0 violations and no antenna repair, and the ECO's GDS 13.5 min.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF FAIL lomond_pcp (not signed off): 27 passed; failed: ir; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+    ERROR ir           1 of 2 items passed, 888 s
+            error drop/VDD: power.sources: ['TopMetal2', 345.44, 788.5] lies on no wire of VDD
+
+The west and east VDD points of signoff/lomond_pcp.toml lie on TopMetal2 stripes of the core grid, which follow the core's origin. The mended RTL's synthesis gave a core of 1,844.64 um against 1,848.48 um in releases 1.1 to 1.4, so those stripes moved up by 3.78 um (the west one to y = 790.28 to 794.28 um, the east one to 1,621.88 to 1,625.88 um), and the points fell off them. With the points moved onto the stripes (345.44, 792.28 and 2,217.76, 1,623.88 um), ``signoff run --only ir`` with its own --out on the same database passed:
+
+::
+
+    PASS  ir           2 of 2 items passed, 559 s
+            drop/VDD 0.70325 % (at most 1.6), 8.44 mV at clkbuf_1_1__f_u_core.ref_clk (925.68, 1280.91)
+            drop/VSS 0.45042 % (at most 1.6), 5.41 mV at clkbuf_leaf_1_u_core.u_band_0.band_clk (1455.6, 906.81)
+
+Every other check passed in the make target's run: electrical 28 of 28 (the two BIST address pins now met), slack 57 of 57 (setup +0.382 ns, hold +0.018 ns), drc (71 min), lvs 26 of 26, antenna, gatesim 24 of 24, equiv, bench 17 of 17, coverage and mutants. The routing item is the tool row of signoff/pending, unchanged. The release bars (``signoff run --release``) and a whole sign-off run with the corrected points were not run, for want of time. runs/signoff.csv holds this run's figures, written by ``signoff run --record``: power 76.15 mW, cell area 1,167,520 um2, 46,163 synthesized cells and 2,570 excepted endpoints.
+
+Targets
+-------
+
+================================== ================ ====================== ============================== ==========
+Target                             Limit            release 1.3 (stock13)  release 1.5 (rel15)            Status
+================================== ================ ====================== ============================== ==========
+make signoff verdict               OPEN, tool row   OPEN, 28 passed        FAIL: ir (stale points)        open
+ir with corrected points           1.6%             0.669%, 0.412%         0.703%, 0.450%                 met
+project scripts                    all pass         delay_cells, clock     delay_cells, clock fail        missed
+setup before the ECO, func         at least 0       -0.279 ns              +0.233 ns                      met
+setup after the ECO                at least 0       +0.207 ns              +0.382 ns                      met
+hold, every corner and mode        at least 0       +0.107 ns              +0.018 ns                      met
+full-load standard-cell power      at most 51.0 mW  53.84 mW               52.96 mW                       missed
+idle / full, half / full           0.15, 0.60       0.057, 0.591           0.057, 0.591                   met
+core_clk register spread, func     at most 0.5 ns   2.532 ns               3.564 ns                       missed
+port_skew.py capture window        at most 0.4 ns   0.384 ns               0.365 ns                       met
+hold cells, flow and ECO           at most 600      3,234                  2,853 (2,195 + 593 + 65)       missed
+ECO cells beyond scan and output   a few dozen      1,116 and 2 relieved   658 hold cells, 23 buffers     missed
+================================== ================ ====================== ============================== ==========
+
+Setup before the ECO is the ECO's own reading of the routed database on the sign-off extraction at the slow corner in func. Power is power_ratios.py's at the typical corner (full load 52.964, half aperture 31.313, idle 3.022 mW). The spread is clock_latency.py's on the sign-off extraction of the final database: the ungated registers and the register file's gates arrive at 1.83 to 2.34 ns, the datapath branches up to 5.40 ns. The ECO's 23 buffers are its repair buffers (13, 7 and 1 in its three rounds) and the eco-fix stage's 2; it also upsized 4 drivers.
+
+Not run or not checked: the release bars; a whole sign-off run with the corrected VDD points; the hold classes of this run; the balanced tree on the mended RTL beyond global route; a placement that keeps the estimator's band registers to one side of their line buffer. The eco-fix stage's repair was tried once on a copy of the second round's database, through legalization, before the run used it; that trial was stopped in its route.

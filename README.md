@@ -4,9 +4,9 @@ Lomond-PCP is an eight-element coded-excitation pulse-compression processor for 
 
 <img src="doc/images/lomond_pcp_final.png" width="360" alt="final lomond_pcp">
 
-The picture shows the final chip of release 1.4 after its ECO, drawn by scripts/layout_image.py from the final DEF of its run rel14: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, the reference SRAM on the west floor, and the filled core. doc/images/lomond_pcp_placed.png shows the floor before the clock tree, with the standard cells visible.
+The picture shows the final chip of release 1.5, drawn by scripts/layout_image.py from the final DEF of its run rel15: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, the reference SRAM on the west floor, and the filled core. doc/images/lomond_pcp_placed.png shows the floor before the clock tree, with the standard cells visible.
 
-**Sign-off status: SIGNOFF OPEN, with only the tool row open, for release 1.3.** Release 1.3 is commit ac3e358. Its run, stock13, was one `make signoff NUM_CORES=6 CLOCK_BALANCE=0` in a fresh clone at 285de32 with an empty build folder and an empty HOME, from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts, then `signoff run --release` on the same database (runs/release-1.3.rst). ac3e358 makes CLOCK_BALANCE = 0 the default and changes nothing else that a stage reads, and no run was made at ac3e358 itself. The make target's verdict is `SIGNOFF OPEN lomond_pcp (not signed off): 28 passed; open: routing`, and the release bars read `28 passed; failed: routing, record`, where record compared this run with release 1.2's figures in runs/signoff.csv, which now holds this run's. The one open item is `lomond_pcp:routing:top_layer`, the tool row below. Setup, hold, slew, capacitance, clock-pin slew, port skew, crossings, IR, DRC, LVS and antennas are met. Every project script passes except clock_latency.py (register spread 2.532 ns against 0.5) and delay_cells.py (3,234 hold cells against 600), which keep their bars, so the make target exits non-zero. The design is therefore not signed off in the command's sense (only SIGNOFF PASS is), and the tool row stays open with its stand-in. Release 1.1 (f236162) gave the same verdict on the same routed database before its ECO, and releases 1.0 and 1.2 are unchanged. runs/signoff.csv holds the figures of release 1.3's run. Release 1.4, which carries the balanced clock tree through the ECO (CLOCK_BALANCE = 1 by default since 393f608), fails electrical on two slew pins of one net and drc on one Metal2 spacing marker (runs/release-1.4.rst), so release 1.3 remains the chip.
+**Sign-off status: not signed off. Release 1.5 reads every check of the sign-off command as passed except the tool row, but over two runs on one database, and two of the project's scripts miss their bars.** Release 1.5 is commit 1f56d68. Its run, rel15, was one `make signoff NUM_CORES=8` in a fresh clone at 2ce1ca6 with an empty build folder and an empty HOME, from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts. While its ECO ran, the clone was moved to 0a13a1e, whose one change that a stage reads is the eco-fix stage's repair (flow/eco_fix.tcl, flow/eco_fixes.txt), which had not started then (runs/release-1.5.rst). The make target's verdict is `SIGNOFF FAIL lomond_pcp (not signed off): 27 passed; failed: ir; open: routing`. The ir check stopped before its analysis because two of the VDD points in signoff/lomond_pcp.toml, which follow the core's size, lay 3.78 um off their TopMetal2 stripes once the mended RTL's synthesis gave a 1,844.64 um core. With those points corrected (1f56d68), `signoff run --only ir` on the same database passes at 0.703% on VDD and 0.450% on VSS. A whole sign-off run with the corrected configuration and the release bars (`signoff run --release`) were not made. Setup (+0.382 ns), hold (+0.018 ns), slew, capacitance, clock-pin slew, port skew, crossings, DRC, LVS, antennas, gate-level simulation, equivalence, bench, coverage and mutants pass. clock_latency.py and delay_cells.py miss their bars, so the make target exits non-zero, and signoff/pending lists both. The one open item of the command is `lomond_pcp:routing:top_layer`, the tool row below. Release 1.3 (ac3e358) gave `SIGNOFF OPEN` with the tool row alone in one run, on the RTL before the mends. Release 1.4 (balanced tree) fails drc and electrical.
 
 ## Release 1.5
 
@@ -22,6 +22,24 @@ Release 1.5 mends six faults at the pins that a self-checking simulation of rele
 | MBIST reported DONE with no SRAM tested under CORE_RST, and false flags after a CORE_RST in a test | CORE_RST ends a waiting or running test, and a start under it is ignored |
 
 The interface and the integration notes now state these behaviours and eleven more outcomes that they left open, and correct the host's zeros after a ring reset (67) and the memory test procedure (CMD.RESTART first).
+
+The layout is new. The balanced tree stopped at global route on the mended netlist (GRT-0183 in its hold repair, runs/route-4.rst), so release 1.5 carries the stock tree, as release 1.3 did. The ECO ran three rounds, the third because the second's extraction put two BIST address pins of the reference SRAM over their slew limit, each driven by a hold cell that the legalizer had put on the far side of that SRAM. The eco-fix stage moved those two cells back to their drivers and buffered the pins, after which electrical passed.
+
+| Target | Limit | release-1.3 (stock13) | release-1.5 (rel15) | Status |
+|---|---|---|---|---|
+| make signoff verdict | OPEN, tool row only | OPEN, 28 passed | FAIL, 27 passed: ir (two stale VDD points); `--only ir` passes after their correction | open |
+| Project scripts | all pass | delay_cells, clock_latency fail | delay_cells (2,853), clock_latency (3.564 ns) fail | missed |
+| Setup after the ECO, every mode and corner | at least 0 | +0.207 ns | +0.382 ns (sign-off) | met |
+| Hold, every mode and corner | at least 0 | +0.107 ns | +0.018 ns (sign-off) | met |
+| Slew and capacitance | Liberty limits | met | met, 28 of 28 (sign-off) | met |
+| DRC, LVS, antennas | clean | clean | clean, LVS 26 of 26 (sign-off) | met |
+| Static IR drop at full load | 1.6% | 0.669% VDD, 0.412% VSS | 0.703% VDD, 0.450% VSS (sign-off, `--only ir`) | met |
+| Full-load standard-cell power | at most 51.0 mW | 53.84 mW | 52.96 mW (power_ratios.py) | missed |
+| Idle / full, half / full | 15% and 60% | 0.057, 0.591 | 0.057, 0.591 (power_ratios.py) | met |
+| core_clk register spread, slow, func | at most 0.5 ns | 2.532 ns | 3.564 ns (clock_latency.py) | missed |
+| Capture window | at most 0.4 ns | 0.384 ns | 0.365 ns (port_skew.py) | met |
+| Hold cells of the flow and the ECO | 600 | 3,234 | 2,853: flow 2,195, ECO 593 and 65 (delay_cells.py) | missed |
+| Pair budget, MBIST time | 23,000 cycles, 300 us | 21,802, 234 us | 21,802, 234 us (sign-off bench) | met |
 
 ## Release 1.4
 
@@ -104,7 +122,7 @@ Release 1.1 is commit f236162. Its release run is recorded in runs/release-1.1.r
 
 ## Targets
 
-Figures from the sign-off command are marked "sign-off"; the others come from the project's own scripts in `scripts/signoff/`, run by `make signoff` on the same database. Figures marked release-1.3 come from release 1.3's run stock13 (285de32 with CLOCK_BALANCE=0, the default of ac3e358, runs/release-1.3.rst). The others are from release-1.1 (f236162, runs/release-1.1.rst), which built the same routed database before its ECO, unless another run is named. The clock-tree targets are in the Release 1.3 table above.
+Figures from the sign-off command are marked "sign-off"; the others come from the project's own scripts in `scripts/signoff/`, run by `make signoff` on the same database. This table keeps the figures of releases 1.1 and 1.3, on the RTL before release 1.5's mends; release 1.5's own figures are in its table above. Figures marked release-1.3 come from release 1.3's run stock13 (285de32 with CLOCK_BALANCE=0, the default of ac3e358, runs/release-1.3.rst). The others are from release-1.1 (f236162, runs/release-1.1.rst), which built the same routed database before its ECO, unless another run is named. The clock-tree targets are in the Release 1.3 table above.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
