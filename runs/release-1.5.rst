@@ -121,4 +121,6 @@ ECO cells beyond scan and output   a few dozen      1,116 and 2 relieved   658 h
 
 Setup before the ECO is the ECO's own reading of the routed database on the sign-off extraction at the slow corner in func. Power is power_ratios.py's at the typical corner (full load 52.964, half aperture 31.313, idle 3.022 mW). The spread is clock_latency.py's on the sign-off extraction of the final database: the ungated registers and the register file's gates arrive at 1.83 to 2.34 ns, the datapath branches up to 5.40 ns. The ECO's 23 buffers are its repair buffers (13, 7 and 1 in its three rounds) and the eco-fix stage's 2; it also upsized 4 drivers.
 
+The project's scripts beside it: clock_gates (97.7%), sram_idle, reset_x, power_ratios, scan_shift, port_skew (0.365 ns), top_layer and mbist_gate (fault-free 00010000, 00010080 with a stuck cell in line buffer 2, on the final netlist at zero delay) passed; clock_latency and delay_cells failed as above; scripts/ir_map.py could not draw, since the make target's ir had no VDD result, so doc/images/ir_vdd.png and ir_vss.png stay from release 1.1.
+
 Not run or not checked: the release bars; a whole sign-off run with the corrected VDD points; the hold classes of this run; the balanced tree on the mended RTL beyond global route; a placement that keeps the estimator's band registers to one side of their line buffer. The eco-fix stage's repair was tried once on a copy of the second round's database, through legalization, before the run used it; that trial was stopped in its route.

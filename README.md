@@ -6,7 +6,7 @@ Lomond-PCP is an eight-element coded-excitation pulse-compression processor for 
 
 The picture shows the final chip of release 1.5, drawn by scripts/layout_image.py from the final DEF of its run rel15: the pad ring, the column of history and line-buffer SRAMs with the lane streets between them, the reference SRAM on the west floor, and the filled core. doc/images/lomond_pcp_placed.png shows the floor before the clock tree, with the standard cells visible.
 
-**Sign-off status: not signed off. Release 1.5 reads every check of the sign-off command as passed except the tool row, but over two runs on one database, and two of the project's scripts miss their bars.** Release 1.5 is commit 1f56d68. Its run, rel15, was one `make signoff NUM_CORES=8` in a fresh clone at 2ce1ca6 with an empty build folder and an empty HOME, from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts. While its ECO ran, the clone was moved to 0a13a1e, whose one change that a stage reads is the eco-fix stage's repair (flow/eco_fix.tcl, flow/eco_fixes.txt), which had not started then (runs/release-1.5.rst). The make target's verdict is `SIGNOFF FAIL lomond_pcp (not signed off): 27 passed; failed: ir; open: routing`. The ir check stopped before its analysis because two of the VDD points in signoff/lomond_pcp.toml, which follow the core's size, lay 3.78 um off their TopMetal2 stripes once the mended RTL's synthesis gave a 1,844.64 um core. With those points corrected (1f56d68), `signoff run --only ir` on the same database passes at 0.703% on VDD and 0.450% on VSS. A whole sign-off run with the corrected configuration and the release bars (`signoff run --release`) were not made. Setup (+0.382 ns), hold (+0.018 ns), slew, capacitance, clock-pin slew, port skew, crossings, DRC, LVS, antennas, gate-level simulation, equivalence, bench, coverage and mutants pass. clock_latency.py and delay_cells.py miss their bars, so the make target exits non-zero, and signoff/pending lists both. The one open item of the command is `lomond_pcp:routing:top_layer`, the tool row below. Release 1.3 (ac3e358) gave `SIGNOFF OPEN` with the tool row alone in one run, on the RTL before the mends. Release 1.4 (balanced tree) fails drc and electrical.
+**Sign-off status: not signed off. Release 1.5 reads every check of the sign-off command as passed except the tool row, but over two runs on one database, and two of the project's scripts miss their bars.** Release 1.5 is commit 1f56d68. Its run, rel15, was one `make signoff NUM_CORES=8` in a fresh clone at 2ce1ca6 with an empty build folder and an empty HOME, from RTL to the filled and sealed GDS, the sign-off command whole in func, shift and mbist at every corner, and the project's scripts. While its ECO ran, the clone was moved to 0a13a1e, whose one change that a stage reads is the eco-fix stage's repair (flow/eco_fix.tcl, flow/eco_fixes.txt), which had not started then (runs/release-1.5.rst). The make target's verdict is `SIGNOFF FAIL lomond_pcp (not signed off): 27 passed; failed: ir; open: routing`. The ir check stopped before its analysis because two of the VDD points in signoff/lomond_pcp.toml, which follow the core's size, lay 3.78 um off their TopMetal2 stripes once the mended RTL's synthesis gave a 1,844.64 um core. With those points corrected (1f56d68), `signoff run --only ir` on the same database passes at 0.703% on VDD and 0.450% on VSS. A whole sign-off run with the corrected configuration and the release bars (`signoff run --release`) were not made. Setup (+0.382 ns), hold (+0.018 ns), slew, capacitance, clock-pin slew, port skew, crossings, DRC, LVS, antennas, gate-level simulation, equivalence, bench, coverage and mutants pass. Of the project's scripts, clock_latency.py and delay_cells.py miss their bars, so the make target exits non-zero, and signoff/pending lists both; the others pass, mbist_gate.py among them (00010000 fault-free, 00010080 with a stuck cell in line buffer 2). The one open item of the command is `lomond_pcp:routing:top_layer`, the tool row below. Release 1.3 (ac3e358) gave `SIGNOFF OPEN` with the tool row alone in one run, on the RTL before the mends. Release 1.4 (balanced tree) fails drc and electrical.
 
 ## Release 1.5
 
