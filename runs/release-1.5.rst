@@ -55,7 +55,7 @@ The first run of the mended RTL, bal15, used the balanced tree, then the default
 The release run
 ---------------
 
-Release 1.5 is commit 2664e98. Its run, rel16, was one ``make signoff NUM_CORES=8`` in a fresh clone of 2664e98 with an empty build folder and an empty HOME, on 27 December 2026 from 07:14 UTC (still running at this commit, in mbist_gate.py), with no change to the tree while it ran but the files that the target itself writes (runs/signoff.csv, which came out unchanged, and doc/images/ir_vdd.png and ir_vss.png). ``signoff run signoff/lomond_pcp.toml --release`` ran on the same database with its own --out, beside the make target's own sign-off run, from 11:24 to 12:05 UTC. From 07:26 to 08:23 UTC the machine also ran the release bars on rel15's final database (below); nothing else ran beside rel16 but its own release bars.
+Release 1.5 is commit 2664e98. Its run, rel16, was one ``make signoff NUM_CORES=8`` in a fresh clone of 2664e98 with an empty build folder and an empty HOME, on 27 December 2026 from 07:14 to 13:19 UTC, with no change to the tree while it ran but the files that the target itself writes (runs/signoff.csv, which came out unchanged, and doc/images/ir_vdd.png and ir_vss.png). ``signoff run signoff/lomond_pcp.toml --release`` ran on the same database with its own --out, beside the make target's own sign-off run, from 11:24 to 12:05 UTC. From 07:26 to 08:23 UTC the machine also ran the release bars on rel15's final database (below); nothing else ran beside rel16 but its own release bars.
 
 ======================== =============
 Stage                    Time
@@ -71,7 +71,8 @@ final                    3.4 min
 ECO, three rounds        132.8 min
 eco-fix                  12.3 min
 ECO's GDS                14.6 min
-sign-off command          41 min (11:24 to 12:05, release bars) and 75 min (11:23 to 12:38, make target)
+sign-off command         75 min
+project's scripts        116 min
 ======================== =============
 
 Every database up to the ECO's third round is bit for bit that of rel15, the first run of the mended RTL: 5_route.odb and the routed and filled lanes4/6_final.odb (md5 d77e4214), and the results of the three rounds (lanes4_eco3/6_final.odb, md5 bc4c1cff), since no file that those stages read changed between the two runs. The eco-fix stage's result differs from rel15's as a file (md5 6762d5d1 against 8c7c1ba6), while its log apart from times and memory, its netlist (6_final.v) and every figure of the sign-off command but the run time of the RTL simulation are the same. The stages' times differ with the load of the machine.
@@ -116,6 +117,8 @@ The release bars::
 
 In both runs the one item that does not pass is ``lomond_pcp:routing:top_layer``, the tool row of signoff/pending: the 49 flagged nets are the 49 signal ports, each flagged only at its bond pad on TopMetal2, and scripts/signoff/top_layer.py, run by make signoff beside the command, found 0 signal shapes above Metal5. The make target's run reports that item as open; the release bars allow nothing open and report it as failed. ir passed in both with the corrected points: drop/VDD 0.70325% (8.44 mV at clkbuf_1_1__f_u_core.ref_clk, 925.68, 1,280.91 um) and drop/VSS 0.45042% (5.41 mV at clkbuf_leaf_1_u_core.u_band_0.band_clk, 1,455.6, 906.81 um), against 1.6%. record compared the release bars' figures with runs/signoff.csv as committed at 2664e98 (rel15's) and passed on all 23. The make target's run wrote runs/signoff.csv anew with ``--record``, and its 21 figures came out the same as rel15's, so the committed file is unchanged. The release bars ran the kit's DRC deck without its extra rules ("this is a release of over 10,000 cells"); the make target's run ran them. Both read the SRAMs, pads and fillers as black boxes, and the 809 markers inside them where a bond pad meets its I/O cell were not counted.
 
+The sign-off command ran from 11:23 to 12:38 UTC, and the release bars beside it from 11:24 to 12:05. The project's scripts ran beside the command from 11:23 to 13:19, mostly in the builds of the gate-level models; clock_gates (97.7%), sram_idle, reset_x, power_ratios (idle/full 0.057, half/full 0.591), scan_shift, port_skew (0.365 ns), top_layer (0 signal shapes above Metal5) and mbist_gate (00010000 fault-free, and 00010080 with a stuck cell in line buffer 2's SRAM, on the final netlist at zero delay) passed. clock_latency (3.564 ns against 0.5) and delay_cells (2,853 against 600) failed, so the target ended with ``make: *** [Makefile:232: signoff] Error 1`` after scripts/ir_map.py had drawn the maps below.
+
 Targets
 -------
 
@@ -159,8 +162,6 @@ At 1.25 times full load both rails keep more than half of the specification's 2%
 
 Not run or not checked
 ----------------------
-
-- mbist_gate.py, clock_latency.py, delay_cells.py and scripts/ir_map.py in the make target had not ended at this commit; the IR maps were drawn by the same script, with the same label, from the make target's ir folder. clock_gates (97.7%), sram_idle, reset_x, power_ratios, scan_shift, port_skew (0.365 ns) and top_layer passed.
 
 - The hold classes of this run (scripts/hold_classes.py) were not counted.
 - The hand-off views (``make views``) were not written from rel16's database.

@@ -13,7 +13,7 @@ The picture shows the final chip of release 1.5, drawn by scripts/layout_image.p
     make signoff:           SIGNOFF OPEN lomond_pcp (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
     signoff run --release:  SIGNOFF FAIL lomond_pcp (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
 
-Every check of the sign-off command passes in both runs except one, the routing item `lomond_pcp:routing:top_layer`, which is the tool row of signoff/pending: the command counts the 49 signal ports at their TopMetal2 bond pads as signal wires above Metal5, and scripts/signoff/top_layer.py, run by `make signoff`, stands in for it and finds no signal wire or via above Metal5. The make target's run reports that item as open, and the release bars, which allow nothing open, report it as failed. Setup, hold, slew, capacitance, clock-pin slew, port skew, crossings, IR drop, DRC, LVS, antennas, gate-level simulation, equivalence, bench, coverage and mutants pass, and in the release bars the record of runs/signoff.csv. Of the project's scripts, mbist_gate.py, clock_latency.py and delay_cells.py had not ended on rel16 at this commit. On rel15, whose ECO gave the same netlist, clock_latency.py (core_clk register spread 3.564 ns against 0.5) and delay_cells.py (2,853 hold cells against 600) missed the plan's own bars, which makes the target exit non-zero; signoff/pending lists both with their causes. The plan's full-load power of 51.0 mW (52.96 mW) and its few dozen ECO cells (681) are missed too. Only SIGNOFF PASS is signed off, so the chip is not.
+Every check of the sign-off command passes in both runs except one, the routing item `lomond_pcp:routing:top_layer`, which is the tool row of signoff/pending: the command counts the 49 signal ports at their TopMetal2 bond pads as signal wires above Metal5, and scripts/signoff/top_layer.py, run by `make signoff`, stands in for it and finds no signal wire or via above Metal5. The make target's run reports that item as open, and the release bars, which allow nothing open, report it as failed. Setup, hold, slew, capacitance, clock-pin slew, port skew, crossings, IR drop, DRC, LVS, antennas, gate-level simulation, equivalence, bench, coverage and mutants pass, and in the release bars the record of runs/signoff.csv. The make target exits non-zero, since two of the project's scripts miss the plan's own bars: clock_latency.py (core_clk register spread 3.564 ns against 0.5) and delay_cells.py (2,853 hold cells against 600); signoff/pending lists both with their causes. The plan's full-load power of 51.0 mW (52.96 mW) and its few dozen ECO cells (681) are missed too. Only SIGNOFF PASS is signed off, so the chip is not.
 
 ## Targets
 
@@ -39,11 +39,11 @@ Release 1.5, run rel16 at 2664e98. Figures marked "sign-off" are the sign-off co
 | SRAM enables when idle; no unknown control output after reset | none | none (sram_idle.py, reset_x.py) | closed |
 | Scan shift through every chain | every chain exact | ten chains exact (scan_shift.py) | closed |
 | Pair budget, B fire to last word | 23,000 core cycles | 21,802 (sign-off bench) | closed |
-| MBIST over nine SRAMs | passes within 300 us | 234 us (sign-off bench); mbist_gate.py on rel16's final netlist had not ended at this commit (rel15: 00010000 fault-free and 00010080 with a stuck cell in line buffer 2) | closed |
+| MBIST over nine SRAMs | passes within 300 us | 234 us (sign-off bench); on the final netlist at zero delay, 00010000 fault-free and 00010080 with a stuck cell in line buffer 2 (mbist_gate.py) | closed |
 | Instances | about 46,400 logic cells at LANES = 4, corrected from the first estimate of 32,000 (ceiling 64,000) | 46,112 cells at the level without buffers and ties (sign-off), 46,163 synthesized | closed |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.8% and 98.2%; 96.7% (29 of 30) and 85% (17 of 20) (sign-off); the 4 survivors change nothing at the pins, and each has a unit check that fails on it | closed |
-| core_clk register spread, slow, func | at most 0.5 ns | rel15: 3.564 ns (clock_latency.py); rel16's had not run at this commit | open, in signoff/pending |
-| Hold cells of the flow and the ECO | at most 600 | rel15: 2,853: flow 2,195, ECO rounds 593 and 65 (delay_cells.py); rel16's had not run at this commit | open, in signoff/pending |
+| core_clk register spread, slow, func | at most 0.5 ns | 3.564 ns (clock_latency.py) | open, in signoff/pending |
+| Hold cells of the flow and the ECO | at most 600 | 2,853: flow 2,195, ECO rounds 593 and 65 (delay_cells.py) | open, in signoff/pending |
 | Cells the ECO adds beyond scan and output | a few dozen | 658 hold cells and 23 buffers, 4 drivers upsized | missed |
 | Full-load standard-cell power | at most 51.0 mW | 52.96 mW (power_ratios.py) | missed |
 
