@@ -9,9 +9,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core ring and straps
 # The ring takes the five core pad pairs. Straps on both top metals cover the core, and every row's rail joins
-# the TopMetal1 straps through a via stack.
+# the TopMetal1 straps through a via stack. The ring's lines are 12 um wide and run the core's length, so on
+# TopMetal2 (its north and south sides) the kit's rule TM2.bR sets their space at 5.0 um at least: a line wider
+# than 5.0 um, over a parallel run of more than 50.0 um. TopMetal1 (east and west) has no such rule; its 4.0 um
+# space is over the kit's TM1 minimum.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 4.0 -core_offsets 4.0 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings {4.0 5.0} -core_offsets 4.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring

@@ -22,6 +22,11 @@ ports = ["adc_data[0]", "adc_data[1]", "adc_data[2]", "adc_data[3]", "adc_data[4
 stage = "layout"
 reason = "The synthesized netlist has no chains; they are stitched after global placement."
 
+# The kit's recommended rule TM2.bR, which the kit's deck leaves out as the sign-off command runs it: TopMetal2 space
+# beside a line wider than 5.0 um over a run of more than 50.0 um, as the core ring's north and south sides are.
+[decks]
+own = ["signoff/rules/topmetal2_wide.drc"]
+
 # The core supplies enter at the five core pad pairs. Each point lies on the top-metal wire that joins the pad to
 # the core grid, next to the pad. The west and east VDD pads meet TopMetal2 stripes of the core grid, which follow
 # the core's origin, and the core's size follows the synthesized area (1,844.64 um in release 1.5, 1,848.48 um in
