@@ -341,6 +341,7 @@ The following were not checked, or were checked only in part:
 - Capture in test_mode is not timed, and no test patterns or fault coverage exist.
 - The static drop leaves out the pads' current, and IOVDD and IOVSS are not analysed.
 - DRC and LVS treat the SRAMs, pad cells and bond pads as black boxes. The 809 markers of the kit's recommended pad exit-length rules (Pad.fR_M2 to Pad.fR_TM2), which lie where each bond pad meets its pad cell, are noted but not counted.
+- The sign-off command runs the kit's DRC deck without its recommended rules. The project's own deck adds TM2.bR (TopMetal2 space beside a line wider than 5.0 um, over a run of more than 50.0 um), which the core ring meets on its north and south sides; the other recommended rules (the pad exit length Pad.fR, MIM.gR and the npn rules) are not part of the sign-off. The kit's TopMetal2, pad and MIM tables were run by hand, with their recommended rules, on release 1.6's GDS alone, and its npn tables not at all (runs/release-1.6.rst).
 - The antenna check cannot judge the inputs of sg13g2_IOPadOut16mA and the bond pads, for want of gate areas in their LEF.
 - Power is computed at the typical corner only, without glitch power, on the kit's SRAM and pad models, so every power figure here is an estimate.
 - The scan chains hold 1,043 to 1,044 flops against the 600 of the first plan, because eight core_clk chains on ten scan ports cannot be shorter. The specification now allows 1,100.

@@ -31,10 +31,11 @@ release-1.4  9a7ae14  4      sign-off      +0.162   0        +0.034 0          0
 bal15        d605dca  4      global route  +0.172   0        +0.060 0          n/a   n/a           :doc:`route-4`
 rel15        0a13a1e  4      sign-off      +0.382   0        +0.018 0          0     1,167,520     :doc:`release-1.5`
 release-1.5  2664e98  4      sign-off      +0.382   0        +0.018 0          0     1,167,520     :doc:`release-1.5`
+release-1.6  4e7fbe0  4      sign-off      +0.382   0        +0.018 0          0     1,167,520     :doc:`release-1.6`
 ============ ======== ====== ============= ======== ======== ====== ========== ===== ============= ==============================
 
 "not" means that hold was not repaired or judged at that stage. The rows "route-2 ECO", "signoff-1" and "signoff-2" give the sign-off command's reading (slow corner, hold included), since the ECO stage has no report of its own after routing; the hold of signoff-1 and signoff-2 is the shift-mode scan-input hold at the slow corner, and their area is the sign-off command's cell and macro area; signoff-3 gives its shift-mode hold at the slow corner and the sign-off command's cell area. signoff-1 was built from a clean checkout and judged by one whole sign-off run; signoff-2 is the ECO of 41dff93 on the same routed database, judged by one whole sign-off run started by hand. DRC is the detailed router's count of violations; the kit's DRC deck on route-1 found only fill density markers, listed in its record.
 
 route-3 gives the estimate from global routes after flow/grt_repair.tcl, with hold at the fast corner before the ECO.
 
-Records that are not flow runs: :doc:`views-1` (hand-off views and their read-back), :doc:`power-1` (full-load power and IR window, IR map, power ratios by block and clock subtree), :doc:`power-2` (local clock gates in the estimator and the stream engine, the one RTL change after freeze), :doc:`eco-1` (ECO trials on signoff-4's and signoff-6's databases), :doc:`mbist-1` (MBIST on the final netlist with an injected fault) and :doc:`bench-1` (bench runs for the surviving mutants). :doc:`release-1.0` to :doc:`release-1.5` record the release runs of 1.0 to 1.5. eco-2 gives the sign-off command's partial reading of the ECO alone on release 1.2's routed database; tree-1 the flow's global-route log of the balanced tree's development build; rel13 the sign-off extraction of the balanced tree's routed database before the ECO stage stopped; release-1.3 is the stock-tree run stock13, with CLOCK_BALANCE=0 on make's command line, which ac3e358 makes the default. eco-3 is the first ECO round alone, by hand at 6ae79a3, on rel13's routed database (its slack is that database's before the ECO), whose result passed sign-off's parasitics check; :doc:`release-1.4` records the run rel14. bal15 gives the clock tree's estimate before the balanced tree's run stopped at global route (:doc:`route-4`); rel15 is the first run of release 1.5's RTL, started at 2ce1ca6 and moved to 0a13a1e during its ECO, whose ir check stopped at two stale supply points; release-1.5 is the release run rel16, one make at 2664e98.
+Records that are not flow runs: :doc:`views-1` (hand-off views and their read-back), :doc:`power-1` (full-load power and IR window, IR map, power ratios by block and clock subtree), :doc:`power-2` (local clock gates in the estimator and the stream engine, the one RTL change after freeze), :doc:`eco-1` (ECO trials on signoff-4's and signoff-6's databases), :doc:`mbist-1` (MBIST on the final netlist with an injected fault) and :doc:`bench-1` (bench runs for the surviving mutants). :doc:`release-1.0` to :doc:`release-1.6` record the release runs of 1.0 to 1.6. eco-2 gives the sign-off command's partial reading of the ECO alone on release 1.2's routed database; tree-1 the flow's global-route log of the balanced tree's development build; rel13 the sign-off extraction of the balanced tree's routed database before the ECO stage stopped; release-1.3 is the stock-tree run stock13, with CLOCK_BALANCE=0 on make's command line, which ac3e358 makes the default. eco-3 is the first ECO round alone, by hand at 6ae79a3, on rel13's routed database (its slack is that database's before the ECO), whose result passed sign-off's parasitics check; :doc:`release-1.4` records the run rel14. bal15 gives the clock tree's estimate before the balanced tree's run stopped at global route (:doc:`route-4`); rel15 is the first run of release 1.5's RTL, started at 2ce1ca6 and moved to 0a13a1e during its ECO, whose ir check stopped at two stale supply points; release-1.5 is the release run rel16, one make at 2664e98; release-1.6 is the release run rel17, one make at 4e7fbe0, whose core ring keeps the kit's TM2.bR.

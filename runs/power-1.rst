@@ -40,7 +40,7 @@ VSS    5.30 mV, 0.441%   6.62 mV, 0.552%        1410.2, 907.2, Metal1           
 
 The worst VDD pin lies at the west edge of the reference SRAM (a clock buffer's pin), the point of the core's west half farthest from core pads 1 and 4. The worst VSS pin lies in the street between band 1's history SRAM and its line buffer, in the middle of the SRAM column. Both rails keep more than half of the limit in hand at 1.25 times full load.
 
-The maps that ir_map.py drew from so1 were committed as doc/images/ir_vdd.png and ir_vss.png until release 1.5, whose maps, drawn by the same script from its release run, replace them (runs/release-1.5.rst).
+The maps that ir_map.py drew from so1 were committed as doc/images/ir_vdd.png and ir_vss.png until release 1.5. The maps there now are release 1.6's, drawn by the same script from its release run rel17 (runs/release-1.6.rst).
 
 ir_map.py fails, and draws nothing, when a file is missing or a line cannot be read, and when the worst pin of the file differs by more than 1% from the solver's own ``Worstcase IR drop`` line. Each was seen on a copy of so1's folder: ``ir_map: cannot draw: missing build/power/bad/ir/VDD.voltage.csv``, ``ir_map: cannot draw: build/power/bad/ir/VDD.voltage.csv line 5000: FILLER_17_586,VDD,Metal1,646.0800,427.1400,1.19x`` and ``ir_map: cannot draw: VSS: the worst pin drop 0.005296 V differs from the solver's 9.990e-03 V``, each ending make with ``Error 1``.
 

@@ -169,3 +169,4 @@ Not run or not checked
 - The ECO's hold cell placement can put a delay cell across an SRAM from its load; in this run that is the cause of the third round and of the eco-fix stage's two buffers.
 - Measured endpoints lost up to 0.060 ns in the ECO's first round and 0.049 ns in its second, over the 0.02 ns guard, with no hold miss at sign-off.
 - flow/eco_fix.tcl's ``upsize`` and ``reroute`` repairs were not run on this layout, whose list does not name them.
+- The kit's recommended rules were not run, as the sign-off command leaves them out. This release's core ring breaks one of them, TM2.bR, in two places on TopMetal2, which release 1.6 mends (runs/release-1.6.rst).
