@@ -10,11 +10,11 @@ TM2.bR (SG13G2 layout rules, TopMetal2) sets the space beside a TopMetal2 line w
 
 4e7fbe0 sets the ring's spacings to 4.0 um on TopMetal1 and 5.0 um on TopMetal2. The inner lines keep their place, 4.0 um from the core; the outer VDD line in the south and north moves out by 1.0 um (y = 329.88 to 341.88 um and 2,228.52 to 2,240.52 um), and the supply pads' TopMetal2 connections to it end 1.0 um further out. TopMetal1 has no rule of this kind in the kit's deck, and its 4.0 um space is over TM1.b (1.64 um), so the east and west sides are unchanged. The ring still fits the 40 um that the specification's floorplan gives it (4 + 12 + 5 + 12 = 33 um on the north and south sides). The supply points of the IR check (signoff/lomond_pcp.toml) lie on the pads' connections and on the core's TopMetal2 stripes, none of which moved; each lies on a wire of its net in the new floorplan.
 
-signoff/rules/topmetal2_wide.drc is the project's own KLayout deck for TM2.bR, which the sign-off configuration now runs as ``decks.own``, so that the sign-off command's drc check reports the rule as ``lomond_pcp:drc:own/topmetal2_wide/TM2.bR``. It reads TopMetal2 drawing (134/0) as the kit's rule does, and checks the space between any TopMetal2 shape and the parts wider than 5.0 um with projection metrics, over runs of more than 50.0 um. The check is transparent: without that, a line's own edge, which lies on its wide part's edge, shields its neighbour, and on a stream of the floorplan written from DEF neither this deck nor the kit's rule marked the ring. Each pair found from both sides is merged into one marker.
+signoff/rules/topmetal2_wide.drc is the project's own KLayout deck for TM2.bR, which the sign-off configuration now runs as ``decks.own``, so that the sign-off command's drc check reports the rule as ``lomond_pcp:drc:own/topmetal2_wide/TM2.bR``. It reads TopMetal2 drawing (134/0) as the kit's rule does, and checks the space between any TopMetal2 shape and the parts wider than 5.0 um with projection metrics, over runs of more than 50.0 um. The check is transparent: without that, a line's own edge, which lies on its wide part's edge, can shield its neighbour, and on a stream of the floorplan written from DEF this deck without it, like the kit's rule, did not mark the ring. Each pair found from both sides is merged into one marker.
 
 The deck was seen to fail on a bad input, and to pass on the good one:
 
-- On a stream of 8110259's floorplan (written from its DEF, the ring 4.0 um apart), it marked 2 places, at (1,285.20, 344.88) and (1,285.20, 2,225.52) um, the two places quoted above; on 4e7fbe0's floorplan it marked none. The kit's TopMetal2 table with its recommended rules (run_drc.py --table=topmetal2) marked neither stream, for the shielding above.
+- On a stream of 8110259's floorplan (written from its DEF, the ring 4.0 um apart), it marked 2 places, at (1,285.20, 344.88) and (1,285.20, 2,225.52) um, the two places quoted above; on 4e7fbe0's floorplan it marked none. The kit's TopMetal2 table with its recommended rules (run_drc.py --table=topmetal2) marked neither stream, and neither did this deck without ``transparent``; why the kit's rule marks the ring on the final GDS of 8110259's flow and not on this stream was not looked into.
 - tests/scripts/topmetal2_wide_test.py (``make check-topmetal2-wide-test``, a CI step) draws seven cases and expects a marker on each of the three that break the rule (two wide lines 4.0 um apart over 200 um, a wide and a narrow line 4.0 um apart over 200 um, two upright wide lines 2.0 um apart over 100 um) and none on the four that keep it (5.0 um apart, a run of 40 um, two 4 um lines 3.0 um apart, two 5.0 um lines 3.0 um apart). With the deck's space set to 4.0 um it failed on 2 of the 7 cases, and with a misspelt report statement it failed because the deck exited 1.
 - .ci/run passed 10 of 10 steps on a clean clone of 4e7fbe0 with an empty HOME.
 
